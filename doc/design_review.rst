@@ -1,0 +1,99 @@
+.. ============================================================================
+.. design_review.rst   faults found in the plan and their fixes
+.. ============================================================================
+
+==========================
+Buddleia-ECC design review
+==========================
+
+The plan was reviewed against the requirements before design work, and again where later work
+changed it. The table below gives each fault found and the run that covers it. The testbench
+runs are named as in the specification, section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A WRITE read both data macros in one cycle and every fabric write waited, so a line took
+       three cycles and the channel wrote at most 45.3 GB/s against 68 GB/s.
+     - high
+     - Each half is read from its own macro four cycles before its DFI write cycle, and a
+       one-half holding register takes a fabric write whose macro is busy.
+     - workload run, ``write_mbps`` at least 68,000 (planned)
+   * - R2
+     - DFI read data cannot stall. A four-entry return FIFO filled under single-cycle fabric
+       stalls and dropped data, and a six-cycle stall dropped data at once.
+     - high
+     - Eight half-lines, descriptors held off while two or more are queued, a stated stall rule
+       and a reported overrun. A FIFO for the full round trip would exceed a third of the cells.
+     - stalls run (planned)
+   * - R3
+     - Merged write data came in cycle 8 (9 with three lanes), but the scheduler times the
+       write by 10 cycles, so it collided with a WRITE placed at cycle 8.
+     - high
+     - MERGE latency exactly 10 in every build, padded after the merge. Exact WRITE latency, and
+       slot collisions reported.
+     - merges run, ``merge_latency_cycles`` equal to 10 on every MERGE (planned)
+   * - R4
+     - Three lanes return at most 45.3 GB/s against 68 GB/s. Counting check bits let a
+       design at 80% of the line rate pass, and a peak-rate figure failed on one lost line.
+     - medium
+     - Four lanes are signed off, and the 3-lane variant runs the functional runs at DDR5-5600
+       spacing. Figures count payload bytes over at least 10,000 cycles.
+     - 3-lane variant runs, workload run figures (planned)
+   * - R5
+     - The macro column (121.6 um) left 4.4 um of a 151 um core for halos and the west ports.
+     - high
+     - Both macro columns stand back to back at the center line on the south band, pins facing
+       their own half. Wires cross them on M5 to M7.
+     - first placed floorplan, floorplan check of macros and pin sides (planned)
+   * - R6
+     - 196 x 151 um is 29,596 um2, not 31,700 um2 (51.4% utilization).
+     - low
+     - The core is derived near 33,700 um2 from the estimate, and the outline is set from the
+       first synthesis at RTL freeze.
+     - first synthesis cell count, utilization in the floorplan check (planned)
+   * - R7
+     - With one device failed, a read misdirected by one address bit miscorrected two codewords
+       to other devices in about 1 read in 800 and returned them without poison.
+     - medium
+     - A line whose corrected codewords name more than one device is uncorrectable. Erasure
+       decoding was not adopted, because it needs two GF multipliers in every lane.
+     - model tests of a failed device with misdirected reads, errors run (planned)
+   * - R8
+     - With ``rst_reg_n`` low a threshold write reached the core, and a core reset in mid-read
+       dropped the acknowledge while ``reg_req`` was high.
+     - medium
+     - Port inputs registered under ``rst_reg_n``, the core acts only with both domains out of
+       reset, and a pending request is served once after a core reset.
+     - resets run, registers run (planned)
+   * - R9
+     - One poison constant gave all eight codewords the same syndromes, so after one device
+       failed a poisoned line could be returned as corrected.
+     - high
+     - Per-codeword poison constants p_k = k+1.
+     - model test over every device and error value, errors run (planned)
+   * - R10
+     - After a core reset, read data still in flight was matched to new reads.
+     - high
+     - A 64-cycle blackout of ``sch_<s>_cmd_ready`` and DFI read data, and a PHY round-trip rule.
+     - resets run (planned)
+   * - R11
+     - Reset assertion reached synchronous-reset flip-flops unaligned to the clock, so outputs
+       such as ``fab_<s>_rd_valid`` and ``fab_<s>_rd_poison`` could disagree for a cycle.
+     - medium
+     - Two ordinary flip-flops after each reset synchronizer.
+     - reset synchronizer structure, resets run (planned)
+   * - R12
+     - A core reset after the acknowledge could make the core repeat an acknowledged register
+       access.
+     - medium
+     - ``clk_reg`` withdraws its request when it captures the acknowledge and holds ``reg_ack``
+       until ``reg_req`` falls.
+     - resets run (planned)

@@ -1,0 +1,509 @@
+.. ============================================================================
+.. interface.rst   ports, handshakes, latencies and registers of buddleia_ecc
+.. ============================================================================
+
+=====================================
+Buddleia-ECC interface specification
+=====================================
+
+1 Conventions
+=============
+
+``buddleia_ecc`` serves the two subchannels of one DDR5 channel. In port names ``<s>`` is ``a``
+or ``b``. Every subchannel port is synchronous to ``clk_core``, and the register port to
+``clk_reg``. Every output comes straight from a flip-flop, except ``scan_out``. A transfer on a
+valid and ready pair takes place at each rising clock edge at which both are high. No ready
+output depends on the matching valid input. Payload outputs are not specified while their valid
+or enable is low. The symbol layout, the code and the classes are defined in the specification
+(``doc/specification.rst``, section 2).
+
+The external delay of each interface and the time it leaves inside the block are listed below.
+Inputs are driven by a BUFx4_ASAP7_75t_L and outputs drive 5 fF.
+
+=========== ======================= ==================== ===================
+Ports       Clock                   External delay       Left in the block
+=========== ======================= ==================== ===================
+``dfi_*``   ``clk_core``, 941 ps    330 ps in and out    611 ps
+``sch_*``   ``clk_core``, 941 ps    375 ps in and out    566 ps
+``fab_*``   ``clk_core``, 941 ps    470 ps in and out    471 ps
+``reg_*``   ``clk_reg``, 10 ns      4.5 ns in and out    5.5 ns
+all ports   shift mode, 10 ns       3.0 ns in and out    7.0 ns
+=========== ======================= ==================== ===================
+
+2 Ports
+=======
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset pins are on the west edge.
+
+=============== ===== ===== ======================================================
+Port            Dir   Width Description
+=============== ===== ===== ======================================================
+``clk_core``    in    1     core clock, 941 ps
+``clk_reg``     in    1     register port clock, 10 ns, asynchronous to clk_core
+``rst_core_n``  in    1     core reset, active low, asynchronous assertion
+``rst_reg_n``   in    1     register port reset, active low, asynchronous assertion
+=============== ===== ===== ======================================================
+
+2.2 DFI data
+------------
+
+The DFI ports of each subchannel are on the south edge.
+
+=========================== ===== ===== ===================================================
+Port                        Dir   Width Description
+=========================== ===== ===== ===================================================
+``dfi_<s>_rddata``          in    320   eight beats of 40 bits, beat b at [40b+39:40b]
+``dfi_<s>_rddata_valid``    in    1     read data valid
+``dfi_<s>_wrdata``          out   320   eight beats of 40 bits
+``dfi_<s>_wrdata_en``       out   1     write data enable
+=========================== ===== ===== ===================================================
+
+2.3 Scheduler commands
+----------------------
+
+The scheduler ports of each subchannel are on the west edge.
+
+=========================== ===== ===== ===================================================
+Port                        Dir   Width Description
+=========================== ===== ===== ===================================================
+``sch_<s>_cmd_valid``       in    1     descriptor valid
+``sch_<s>_cmd_ready``       out   1     descriptor ready
+``sch_<s>_cmd_op``          in    2     0 READ, 1 WRITE, 2 MERGE, 3 reserved
+``sch_<s>_cmd_rank``        in    2     rank, A[31:30]
+``sch_<s>_cmd_bg``          in    3     bank group, A[29:27]
+``sch_<s>_cmd_bank``        in    2     bank, A[26:25]
+``sch_<s>_cmd_row``         in    18    row, A[24:7]
+``sch_<s>_cmd_col``         in    7     column bits 10:4, A[6:0]
+``sch_<s>_cmd_tag``         in    8     tag returned with a READ line
+``sch_<s>_cmd_slot``        in    6     write buffer slot of a WRITE or MERGE
+``sch_<s>_free_valid``      out   1     one-cycle pulse, slot released
+``sch_<s>_free_slot``       out   6     released slot
+=========================== ===== ===== ===================================================
+
+2.4 Fabric
+----------
+
+The fabric ports of each subchannel are on the north edge.
+
+=========================== ===== ===== ===================================================
+Port                        Dir   Width Description
+=========================== ===== ===== ===================================================
+``fab_<s>_rd_valid``        out   1     read return valid
+``fab_<s>_rd_ready``        in    1     read return ready
+``fab_<s>_rd_data``         out   256   one half-line, byte j at [8j+7:8j]
+``fab_<s>_rd_poison``       out   1     line is poisoned, same on both halves
+``fab_<s>_rd_tag``          out   8     descriptor tag, same on both halves
+``fab_<s>_rd_last``         out   1     high on half 1
+``fab_<s>_wr_valid``        in    1     write data valid
+``fab_<s>_wr_ready``        out   1     write data ready
+``fab_<s>_wr_data``         in    256   one half-line, byte j at [8j+7:8j]
+``fab_<s>_wr_be``           in    32    bit j enables byte j
+``fab_<s>_wr_slot``         in    6     write buffer slot
+``fab_<s>_wr_half``         in    1     0 for line bytes 0 to 31, 1 for bytes 32 to 63
+=========================== ===== ===== ===================================================
+
+2.5 Register port and scan
+--------------------------
+
+The register port is on the west edge and the scan ports on the east edge.
+
+=============== ===== ===== ============================================================
+Port            Dir   Width Description
+=============== ===== ===== ============================================================
+``reg_req``     in    1     four-phase request
+``reg_ack``     out   1     four-phase acknowledge
+``reg_write``   in    1     1 for a write
+``reg_addr``    in    12    byte address, bits 1:0 ignored
+``reg_wdata``   in    32    write data
+``reg_rdata``   out   32    read data, valid while reg_ack is high after a read
+``reg_irq``     out   1     interrupt, level, active high
+``scan_en``     in    1     scan enable, 0 in func mode
+``scan_mode``   in    1     scan mode, 0 in func mode
+``scan_in``     in    32    one bit per chain
+``scan_out``    out   32    one bit per chain, tied to 0 in the RTL
+=============== ===== ===== ============================================================
+
+The module header lists the clocks and resets, then subchannel A (``dfi``, ``fab``, ``sch``),
+then B, then the register port and the scan ports.
+
+3 Commands
+==========
+
+A descriptor is accepted when ``sch_<s>_cmd_valid`` and ``sch_<s>_cmd_ready`` are high at a
+rising edge. The operations are listed below.
+
+======= ======== ========================================================================
+Op      Name     Effect
+======= ======== ========================================================================
+0       READ     pushes the expected queue, the line is returned on ``fab_<s>_rd_*``
+1       WRITE    reserves DFI write cycles, writes the buffered line, releases the slot
+2       MERGE    pushes the expected queue, merges the read line into the buffered line,
+                 writes it, releases the slot
+3       reserved accepted with no effect
+======= ======== ========================================================================
+
+``sch_<s>_cmd_ready`` is low for every op in each of these cases:
+
+* while the core is in reset and during the post-reset blackout (section 7)
+* while the return FIFO holds two or more half-lines
+* while the expected queue holds 32 descriptors
+
+A READ or MERGE is in the expected queue from the cycle after it is accepted. The slot of a
+WRITE or MERGE is released by a one-cycle pulse on ``sch_<s>_free_valid`` with the slot on
+``sch_<s>_free_slot``. The block keeps no slot ownership.
+
+4 Read return
+=============
+
+4.1 DFI read data
+-----------------
+
+The PHY returns lines in descriptor order. A line is two consecutive cycles with
+``dfi_<s>_rddata_valid`` high, half 0 (beats 0 to 7) and then half 1 (beats 8 to 15). Any cycle
+with valid high that follows half 0 is half 1. In the 4-lane build lines can follow each other
+without a gap. In the 3-lane build the half 0 cycles of two lines must be at least three cycles
+apart. The PHY must return the first beat of a read within 64 clk_core cycles of the cycle in
+which its descriptor was accepted, and no earlier than the cycle after it.
+
+Two faults of the PHY are detected. If valid is low in the cycle after half 0, the line is a lone
+half 0. It is treated as a line of class UNCORRECTABLE with half 1 data not specified, so a READ
+returns it with poison and a MERGE writes the poison pattern. DFI_PROTOCOL is set. Read data that
+arrives while the expected queue is empty is discarded and sets DFI_PROTOCOL. A line whose half 0
+is discarded this way also has its half 1 discarded.
+
+4.2 Fabric handshake
+--------------------
+
+READ lines are returned on ``fab_<s>_rd_*`` in descriptor order, half 0 and then half 1. MERGE
+lines and dropped lines are skipped. ``fab_<s>_rd_tag`` carries the descriptor tag and
+``fab_<s>_rd_poison`` the line poison on both halves, and ``fab_<s>_rd_last`` marks half 1. A
+line is poisoned when its class is UNCORRECTABLE or ADDRESS ERROR. The data of a poisoned line is
+not specified, and the data of any other line is exact. Once ``fab_<s>_rd_valid`` is high it
+stays high with the payload unchanged until the transfer, except in a core reset.
+
+With ``fab_<s>_rd_ready`` high and the return FIFO empty, half 0 is on the port in cycle 6 of
+the line and half 1 in cycle 7, where cycle 0 is the cycle of half 0 on the DFI. The 3-lane build
+returns half 0 in cycle 7.
+
+4.3 Return FIFO and stalls
+--------------------------
+
+The return FIFO holds eight half-lines, counting the half on the fabric port. A line is admitted
+whole or dropped whole. It is admitted when the FIFO holds at most six half-lines in the cycle in
+which its half 0 enters (cycle 5 of the line).
+
+The fabric can stall without loss under one rule. Counting from the last cycle in which
+``fab_<s>_rd_valid`` was low, at most five cycles may have ``fab_<s>_rd_valid`` high and
+``fab_<s>_rd_ready`` low. At full rate the FIFO holds one half, each stall cycle adds one, and a
+line is refused only at seven, so five stall cycles never drop a line. A longer stall may drop
+lines. A dropped line is not returned at all, OVERRUN is set, and its tag is stored in
+OVERRUN_TAG. Lines are never returned in part or out of order, and wrong data is never returned
+without poison.
+
+5 Write path
+============
+
+5.1 Fabric write data
+---------------------
+
+A fabric write is accepted when ``fab_<s>_wr_valid`` and ``fab_<s>_wr_ready`` are high at a
+rising edge. It writes one half of a slot, with bit j of ``fab_<s>_wr_be`` enabling byte j of
+that half. A write replaces the data and all 32 enables of that half. ``fab_<s>_wr_ready`` is low
+in a core reset and while the block's one-half holding register is full. With descriptors whose
+DFI write cycles do not collide, it stays high at one write a cycle.
+
+The fabric writes both halves of a line, with the enables low for untouched bytes, and the
+scheduler issues the WRITE or MERGE after both were accepted, in a later cycle. A fabric write
+accepted in cycle c is seen by buffer reads in cycle c+3 and later. The first buffer read of a
+WRITE or MERGE comes at least two cycles after its descriptor, so the rule always holds for a
+line written before its descriptor.
+
+5.2 Written line
+----------------
+
+Each byte of the written line is the buffered byte where its enable is set. Other bytes are the
+corrected read byte for a MERGE and 0x00 for a WRITE. The check symbols are formed with the
+line's own address hash. A MERGE whose read line is poisoned (class 2 or 3, or a lone half 0)
+is written with the poison pattern, and a WRITE is never poisoned. ``dfi_<s>_wrdata_en`` is high
+for half 0 in cycle X and for half 1 in cycle X+1. ``dfi_<s>_wrdata`` is not specified while
+``dfi_<s>_wrdata_en`` is low.
+
+5.3 DFI write slots
+-------------------
+
+Each line reserves cycles X and X+1 when it is accepted, a WRITE in its descriptor cycle and a
+MERGE in cycle 0 of its read line. If either cycle is already reserved, the new line is discarded
+whole. Nothing of it is driven, its buffer is not read, its slot is not released on
+``sch_<s>_free_*``, COLLISION is set and the slot is stored in COLLISION_SLOT. The line that
+reserved first is driven unchanged. A MERGE reserves ten cycles ahead and a WRITE six, so the
+discarded line is always a WRITE. The scheduler learns of it through COLLISION and reclaims the
+slot. Two WRITEs accepted in consecutive cycles collide, so the scheduler spaces WRITEs at least
+two cycles apart.
+
+6 Latencies
+===========
+
+The exact latencies are given below. X is the DFI write cycle of half 0.
+
+======================================= ======================= ===========================
+Event                                   Reference               Cycle
+======================================= ======================= ===========================
+READ half 0 on ``fab_<s>_rd_*``         cycle 0 of the line     6 (7 with 3 lanes)
+READ half 1 on ``fab_<s>_rd_*``         cycle 0 of the line     7 (8 with 3 lanes)
+WRITE half 0, half 1 on DFI             descriptor cycle t      X = t+6, t+7
+MERGE half 0, half 1 on DFI             cycle 0 of the line r   X = r+10, r+11
+``u_wbuf_lo`` and mask read             X                       X-4
+``u_wbuf_hi`` read                      X                       X-3
+``sch_<s>_free_valid`` pulse            X                       X-2
+Fabric write visible to buffer reads    acceptance cycle c      c+3 and later
+``sch_<s>_cmd_ready`` after reset       first cycle with
+                                        ``rst_core_n`` high     64 to 70
+======================================= ======================= ===========================
+
+The READ figures assume ``fab_<s>_rd_ready`` high and an empty return FIFO. The WRITE and MERGE
+figures hold in every build.
+
+7 Resets
+========
+
+7.1 Reset rules
+---------------
+
+Each reset is asserted asynchronously and released through a synchronizer. The clock of its
+domain must run during the reset, and each reset pin must stay low for at least four cycles of its
+clock. Between the fall of ``rst_core_n`` and the start of the synchronized core reset (at most
+three clk_core cycles) the ports work normally, and whatever they accept then is lost with the
+rest of the core state. From then on no port accepts a transfer until the logic behind it is out
+of reset.
+
+7.2 Core reset alone
+--------------------
+
+A core reset returns all core state and every register to its reset value, and empties queues,
+FIFOs and reservations. Reads and writes in flight are lost. The write buffer macros are not
+cleared, so the fabric writes both halves of a line again before a WRITE or MERGE names the slot.
+The ports behave as below.
+
+=========================== ========================================= ==================================
+Port                        During the core reset                     After the core reset
+=========================== ========================================= ==================================
+``sch_<s>_cmd_ready``       0                                         0 until cycle 64 to 70
+``sch_<s>_free_valid``      0                                         normal
+``dfi_<s>_wrdata_en``       0, even between the halves of a line      normal
+``dfi_<s>_rddata*``         ignored                                   ignored during the blackout
+``fab_<s>_rd_valid``        0, even between the halves of a line      normal
+``fab_<s>_wr_ready``        0                                         1 by cycle 8
+``reg_*``                   handshake continues, core side waits      pending request served once
+``reg_irq``                 falls, the status is cleared              follows the status
+=========================== ========================================= ==================================
+
+Cycles after the reset are counted from the first clk_core cycle in which ``rst_core_n`` is sampled
+high, as cycle 0. The blackout lasts until ``sch_<s>_cmd_ready`` first rises. It exists because the
+PHY still returns reads issued before the reset. DFI read data is discarded without any event
+during the reset and in cycles 0 to 63 after it, and the PHY round-trip rule of section 4.1 makes
+sure that every read issued before the reset has arrived by then. ``reg_irq`` falls within three
+clk_reg cycles after the core reset takes effect.
+
+7.3 Register reset alone
+------------------------
+
+While ``rst_reg_n`` is low, ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0. The request
+flip-flop is reset, so no request reaches the core and a write attempted during the reset has no
+effect. Core state, the subchannel ports and all traffic are untouched. After the release,
+``reg_irq`` follows the core status again within eight clk_reg cycles of the first cycle in
+which ``rst_reg_n`` is sampled high. A ``reg_req`` that is high then starts a new access.
+
+7.4 Reset during a handshake
+----------------------------
+
+The outcome of a reset in the middle of each handshake is given below.
+
+=========================== =========== ==============================================================
+Handshake                   Reset       Outcome
+=========================== =========== ==============================================================
+Register port               core        An access not yet served by the core is served once after
+                                        the reset. An access served but not yet acknowledged on
+                                        ``reg_ack`` is served again after the reset. Either way the
+                                        state is that of one access after the reset, and
+                                        ``reg_rdata`` shows post-reset values. An access already
+                                        acknowledged on ``reg_ack`` is never repeated, and a write
+                                        it made is cleared by the reset.
+Register port               register    ``reg_ack`` falls at once, even with ``reg_req`` high. A
+                                        write that the core had already sampled takes effect, and
+                                        one it had not is lost. Reads have no effect. After the
+                                        release a new access starts only once the core's
+                                        acknowledge has fallen.
+Command port                core        Descriptors accepted before the reset are lost. Their read
+                                        data is discarded in the blackout, no WRITE is driven and no
+                                        slot is released, so the scheduler treats every slot as
+                                        free.
+Fabric read                 core        ``fab_<s>_rd_valid`` falls without a transfer. Lines not
+                                        fully transferred are lost, and the fabric discards a line
+                                        of which only half 0 was transferred.
+Fabric write                core        ``fab_<s>_wr_ready`` falls. A write accepted just before the
+                                        reset may or may not reach the buffer.
+DFI write                   core        ``dfi_<s>_wrdata_en`` falls, possibly after half 0 only. The
+                                        content of that line in memory is not specified.
+DFI read                    core        Read data is ignored in the reset and the blackout, without
+                                        any event.
+Any subchannel port         register    No effect.
+=========================== =========== ==============================================================
+
+8 Register port
+===============
+
+8.1 Handshake
+-------------
+
+The register port uses a four-phase handshake in ``clk_reg``.
+
+1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+   keeps them stable while ``reg_req`` is high.
+2. The block performs the access and raises ``reg_ack``. After a read, ``reg_rdata`` is valid
+   while ``reg_ack`` is high. After a write it is not specified.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host raises the next request only after ``reg_ack`` is low.
+
+``reg_ack`` never falls before ``reg_req`` except in a register reset. The access has no fixed
+latency, and with both domains out of reset ``reg_ack`` rises within eight clk_reg cycles of
+``reg_req``. An access is served only while both domains are out of reset. A request pending
+during a core reset is served after it (section 7.4).
+
+8.2 Interrupt
+-------------
+
+``reg_irq`` is high while any bit of IRQ_STATUS is set together with the same bit of IRQ_ENABLE.
+It is formed in ``clk_core``, synchronized into ``clk_reg``, and follows a change of the status or
+enable within two clk_core cycles and three clk_reg cycles.
+
+9 Register map
+==============
+
+9.1 Access rules
+----------------
+
+Registers are 32 bits wide at byte addresses, and all of them are held in ``clk_core``. Bits
+outside the listed fields read 0 and ignore writes. Addresses not listed read 0 and ignore
+writes, and writes to RO registers are ignored. No register has a read side effect. RW registers
+store the written value, and a write of 1 to a W1C bit clears it. Counters saturate at 0xFFFF.
+
+9.2 Global registers
+--------------------
+
+The global registers are listed below.
+
+========= ============== ======== ============ ============================================
+Address   Name           Access   Reset        Fields
+========= ============== ======== ============ ============================================
+0x000     ID             RO       0x000ECC01   identification
+0x004     IRQ_STATUS     W1C      0            [5:0] events of A, [13:8] events of B
+0x008     IRQ_ENABLE     RW       0            [5:0] A, [13:8] B, as IRQ_STATUS
+========= ============== ======== ============ ============================================
+
+The event bits of each subchannel are set by the block and stay set until cleared.
+
+===== ================= ======================================================================
+Bit   Event             Set by
+===== ================= ======================================================================
+0     THRESHOLD         a CORRECTED line that brings DEV_COUNT[d] to a nonzero THRESHOLD
+1     UNCORRECTABLE     a line of class 2, a lone half 0 included
+2     ADDRESS_ERROR     a line of class 3
+3     OVERRUN           a line dropped by the return FIFO
+4     COLLISION         a line discarded on a DFI write slot collision
+5     DFI_PROTOCOL      a lone half 0, or read data while the expected queue is empty
+===== ================= ======================================================================
+
+9.3 Subchannel registers
+------------------------
+
+The registers of each subchannel are at base 0x100 for A and 0x200 for B. Their offsets are
+listed below.
+
+========== ================= ======== ============ =============================================
+Offset     Name              Access   Reset        Fields
+========== ================= ======== ============ =============================================
+0x00       RD_MAP0           RW       0x76543210   [4i+3:4i] lane of symbol i, i = 0 to 7
+0x04       RD_MAP1           RW       0x00000098   [3:0] lane of symbol 8, [7:4] of symbol 9
+0x08       WR_MAP0           RW       0x76543210   [4n+3:4n] symbol on lane n, n = 0 to 7
+0x0C       WR_MAP1           RW       0x00000098   [3:0] symbol on lane 8, [7:4] on lane 9
+0x10       THRESHOLD         RW       0            [15:0] corrected lines per device, 0 off
+0x14       THRESHOLD_HIT     RO       0            [9:0] one bit per device, below
+0x18       UNCORR_COUNT      RW       0            [15:0] lines of class 2
+0x1C       ADDR_ERR_COUNT    RW       0            [15:0] lines of class 3
+0x20       LOG_STATUS        RW       0            first logged line, fields below
+0x24       LOG_ADDRESS       RO       0            A[31:0] of the logged line
+0x28       OVERRUN_TAG       RO       0            [7:0] tag of the last dropped line
+0x2C       COLLISION_SLOT    RO       0            [5:0] slot of the last discarded line
+0x40+4d    DEV_COUNT[d]      RW       0            [15:0] CORRECTED lines on device d (0 to 9)
+========== ================= ======== ============ =============================================
+
+A map entry above 9 selects a zero nibble on reads and drives zero on the lane on writes. A map
+write takes effect for lines that reach the map stage after it, so maps are changed only while
+the subchannel is idle. Bit d of THRESHOLD_HIT is 1 while THRESHOLD is nonzero and DEV_COUNT[d]
+is at least THRESHOLD.
+
+9.4 Counters and log
+--------------------
+
+Counters count lines, not codewords. A line of class 1 increments DEV_COUNT of its device, and
+when the new value equals a nonzero THRESHOLD the THRESHOLD event is set. With THRESHOLD at
+0xFFFF, each further line on a saturated device sets the event again. A line of class 2 (a lone
+half 0 included) increments UNCORR_COUNT and sets UNCORRECTABLE, and a line of class 3
+increments ADDR_ERR_COUNT and sets ADDRESS_ERROR. MERGE lines and lines dropped by the return
+FIFO are counted and logged like any other line.
+
+The log captures the first line of class 1, 2 or 3 while its valid bit is 0, and holds it until
+LOG_STATUS is written. The fields of LOG_STATUS are listed below.
+
+========== ================ =============================================================
+Bits       Field            Content
+========== ================ =============================================================
+0          valid            1 while a line is logged, cleared by any write to LOG_STATUS
+2:1        class            line class, 1 to 3
+6:3        device           device of a class 1 line
+15:8       codeword mask    bit k set when codeword k is not clean
+23:16      tag              descriptor tag
+24         merge            1 for a MERGE line
+========== ================ =============================================================
+
+Bits 24:1 and LOG_ADDRESS are read-only and meaningful only while valid is 1. The device field is
+not specified for class 2 and 3, and mask bits 7:4 are not specified for a lone half 0.
+
+10 Requests that meet
+=====================
+
+The outcome of requests that meet on one address or resource is given below.
+
+=============================================== ==============================================================
+Case                                            Outcome
+=============================================== ==============================================================
+Fabric write to slot s accepted in cycle c,     A read in cycle c returns the old content and a read in c+3
+WRITE or MERGE read of s                        or later the new. For reads in c+1 and c+2 the order is free,
+                                                and data and enables may differ in which they show.
+Two fabric writes to one half of a slot         Applied in acceptance order. The later replaces the data and
+                                                the enables of that half.
+Two descriptors naming one slot                 Each reads the slot and each releases it, so two pulses on
+                                                ``sch_<s>_free_*`` carry the same slot. No error is reported.
+MERGE and WRITE on adjacent DFI slots           Both are driven unchanged, and ``dfi_<s>_wrdata_en`` stays
+(X differs by exactly 2)                        high for four cycles.
+Two lines on overlapping DFI slots              The line that reserved first is driven, the later one (always
+(X differs by 1 or is equal)                    a WRITE) is discarded with COLLISION.
+Register write and a counter update             The write wins and the update is lost. Events of the line are
+in one cycle                                    set as usual.
+Write to LOG_STATUS and a capture in one cycle  The write wins, and the log is empty afterwards.
+W1C of an IRQ_STATUS bit and an event on it     The bit stays set.
+in one cycle
+THRESHOLD write and an increment in one cycle   The order is free. The event compares with the old or the new
+                                                value.
+Map write while lines are in flight             Lines in the map stage in the cycle of the write may use the
+                                                old or the new map.
+Descriptor accepted in the cycle of its half 0  The queue is still empty, so the data is discarded with
+                                                DFI_PROTOCOL.
+Push and pop of the expected queue in one cycle Both take place.
+Several overruns or collisions                  OVERRUN_TAG and COLLISION_SLOT keep the latest. The event
+                                                bit is set once.
+Events of both subchannels in one cycle         Both are set.
+=============================================== ==============================================================

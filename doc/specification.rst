@@ -1,0 +1,629 @@
+.. ============================================================================
+.. specification.rst   design specification of the chipkill ECC data path
+.. ============================================================================
+
+==========================
+Buddleia-ECC specification
+==========================
+
+1 Design
+========
+
+Buddleia-ECC is the chipkill ECC data path of one DDR5 channel. It is hardened as one flat
+ASAP7 macro, ``buddleia_ecc``, with a core clock of 1.0625 GHz (941 ps) at the SS corner
+(0.63 V, 100 C). The channel has two independent 40-bit subchannels, A and B. Each has ten x4
+devices, eight for data and two for check symbols, and moves one 64-byte line every two core
+cycles in each direction. That is 34 GB/s a subchannel and 68 GB/s for the channel, above the
+64 GB/s of DDR5-8000.
+
+On the read side the block takes DFI read data, corrects each of the eight codewords of a line,
+checks that the data belong to the address that the scheduler expected, and returns the line to
+the fabric with a poison flag. On the write side it keeps fabric write data and byte enables in a
+line buffer, merges a partial line with corrected read data when the scheduler asks for it,
+encodes the check symbols and drives DFI write data. A failed device is one symbol error in every
+codeword, which the code corrects. This is the chipkill correct property described in "Chipkill
+Correct Memory Architecture", section "Chipkill Correct". Per-device counters, thresholds and an
+error log let firmware find a failing device, in the manner of section "Detection and Reporting"
+of the same document.
+
+The number of decode lanes per subchannel is set by the parameter ``DECODE_LANES``. Two builds
+exist.
+
+======= ================================ ============== =======================
+Lanes   Line rate per subchannel         Read latency   Status
+======= ================================ ============== =======================
+4       one line every 2 cycles          6 cycles       signed-off build
+3       one line every 3 cycles          7 cycles       variant, DDR5-5600
+======= ================================ ============== =======================
+
+The 3-lane variant carries 45.3 GB/s for the channel, enough for DDR5-5600. It is built and run
+through the functional testbench runs with read lines spaced three cycles apart. The throughput
+figures bind the 4-lane build only. Write and MERGE latencies are the same in both builds.
+
+The ports, handshakes, latencies at the ports and the register map are given in the interface
+specification (``doc/interface.rst``).
+
+2 Code
+======
+
+2.1 Field and symbols
+---------------------
+
+Symbols are elements of GF(2^8) with the polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and
+alpha = 0x02. The powers used by the code are listed below.
+
+======== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+i        0    1    2    3    4    5    6    7    8    9    10
+alpha^i  01   02   04   08   10   20   40   80   1D   3A   74
+======== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+A codeword has eleven symbols c0 to c10. Symbols c0 to c7 are data, c8 and c9 are the check
+symbols, and c10 is the address symbol, which is never stored. Symbol i (i = 0 to 9) is the
+8 bits that device position i drives over a beat pair. A line of 16 beats holds eight codewords,
+numbered 0 to 7 in beat order. The two syndromes are::
+
+    S0 = sum over i = 0..10 of c_i
+    S1 = sum over i = 0..10 of c_i * alpha^i
+
+2.2 Symbol layout
+-----------------
+
+A DFI cycle carries eight beats of 40 bits. Beat b (0 to 7) is bits [40b+39:40b] of
+``dfi_<s>_rddata`` or ``dfi_<s>_wrdata``, and DFI lane n (0 to 9) of a beat is bits [4n+3:4n]
+of that beat. A line takes two cycles. The first carries beats 0 to 7 (half 0, codewords 0 to
+3) and the second beats 8 to 15 (half 1, codewords 4 to 7). Codeword k uses beats 2k and 2k+1,
+which are beats 2k' and 2k'+1 of its cycle with k' = k mod 4. Bits 3:0 of a symbol come from
+the even beat and bits 7:4 from the odd beat.
+
+Board routing decides which DFI lane carries which device, so each direction has a nibble map.
+On reads, symbol position i takes DFI lane ``rd_map[i]``. On writes, DFI lane n carries symbol
+position ``wr_map[n]``. A map entry above 9 gives a zero nibble (read) or drives zero on the lane
+(write). Both maps reset to identity, and firmware programs them as inverses of each other. A
+map write takes effect for lines that reach the map stage after it, so maps are changed only
+while the subchannel is idle.
+
+Data symbols are the line bytes. Line byte 8k + i is data symbol i of codeword k (i = 0 to 7).
+Half h of the line holds line bytes 32h to 32h+31, and byte j of a fabric data bus (bits
+[8j+7:8j]) is line byte 32h + j.
+
+2.3 Check symbols
+-----------------
+
+The check symbols are chosen so that both syndromes are zero. With P and Q summed over the data
+symbols and the address symbol (i in 0 to 7 and 10)::
+
+    P  = sum of c_i
+    Q  = sum of c_i * alpha^i
+    c8 = (Q + P * alpha^9) / (alpha^8 + alpha^9)      alpha^8 + alpha^9 = 0x27, 1/0x27 = 0x8A
+    c9 = P + c8
+
+The address symbol is the expected address hash byte of the codeword (section 2.4). The write
+path uses the hash of the line's own address, and the read path uses the hash of the address at
+the head of the expected queue.
+
+2.4 Address hash
+----------------
+
+The 32-bit address A is formed from the command fields as
+{rank[1:0], bg[2:0], bank[1:0], row[17:0], col[6:0]}, where ``col`` carries column bits 10:4.
+The fields occupy A[31:30], A[29:27], A[26:25], A[24:7] and A[6:0]. The hash H[63:0] is the
+exclusive OR of column j of a fixed 64 x 32 matrix over every j with A[j] = 1. The address
+symbol of codeword k is H[8k+7:8k].
+
+Column j has exactly two bits set::
+
+    bit 8*(j mod 8) + (j div 8)
+    bit 8*((j + 1 + (j div 8)) mod 8) + 4 + (j div 8)
+
+The columns are listed below in hexadecimal, H[63] on the left.
+
+===== ================= ================= ================= =================
+j     j+0               j+1               j+2               j+3
+===== ================= ================= ================= =================
+0     0000000000001001  0000000000100100  0000000010010000  0000001001000000
+4     0000100100000000  0010010000000000  1001000000000000  0100000000000010
+8     0000000000200002  0000000020000200  0000002000020000  0000200002000000
+12    0020000200000000  2000020000000000  0002000000000020  0200000000002000
+16    0000000040000004  0000004000000400  0000400000040000  0040000004000000
+20    4000000400000000  0000040000000040  0004000000004000  0400000000400000
+24    0000008000000008  0000800000000800  0080000000080000  8000000008000000
+28    0000000800000080  0000080000008000  0008000000800000  0800000080000000
+===== ================= ================= ================= =================
+
+The two bits of a column lie in bytes j mod 8 and (j + 1 + j div 8) mod 8, which differ because
+1 + j div 8 is 1 to 4. Every single-bit address change therefore alters exactly two address
+symbols, one in the low nibble and one in the high nibble. The matrix has full column rank, so
+any address change alters at least one address symbol.
+
+2.5 Classification
+------------------
+
+Each codeword is classified from its syndromes.
+
+============= ================================ ==================================
+S0            S1                               Codeword class
+============= ================================ ==================================
+0             0                                clean
+not 0         S1 = alpha^j * S0, j in 0 to 9   corrected, device j, c_j ^= S0
+not 0         S1 = alpha^10 * S0               address error, not corrected
+any other                                      uncorrectable
+============= ================================ ==================================
+
+The line class is formed from its eight codewords by the first rule that applies.
+
+1. Any codeword with an address error makes the line ADDRESS ERROR (class 3).
+2. Any uncorrectable codeword, or corrected codewords that name two or more different devices,
+   make the line UNCORRECTABLE (class 2).
+3. Any corrected codeword makes the line CORRECTED (class 1), on the one device named.
+4. Otherwise the line is CLEAN (class 0).
+
+A line of class 2 or 3 is poisoned. Its data are not specified. The data of a clean or
+corrected line are exact. The rule on two devices is needed because a misdirected read of a
+line with a failed device can miscorrect single codewords to other devices (section 2.7).
+
+2.6 Poison
+----------
+
+A line written from poisoned read data carries a poison pattern. Codeword k of the line gets the
+constant p_k = k + 1 added to both c8 and c9 after encoding. Then S0 = 0 and
+S1 = p_k * 0x27, which no device and no address error explains, so the codeword decodes as
+uncorrectable. The syndromes of a poisoned codeword are given below.
+
+====== ==== ==== ==== ==== ==== ==== ==== ====
+k      0    1    2    3    4    5    6    7
+p_k    01   02   03   04   05   06   07   08
+S1     27   4E   69   9C   BB   D2   F5   25
+====== ==== ==== ==== ==== ==== ==== ==== ====
+
+The constants differ per codeword to keep a poisoned line poisoned after one device fails. With
+one constant p in every codeword, a failed device d with the same error value e in all eight
+codewords gives the same syndromes everywhere. When e * (alpha^j + alpha^d) = p * 0x27 for some
+device j, all eight codewords locate to device j, and the line is returned as corrected with
+wrong data. A device that inverts its outputs gives such a constant error value. With one
+constant, 90 of the 2,550 pairs of failed device and error value end this way. With distinct
+constants, the eight codewords locate to eight different positions or are uncorrectable, so the
+line stays in class 2 or 3.
+
+2.7 Limits
+----------
+
+The code has distance 3. It corrects one symbol error per codeword and does not correct two.
+The address symbol turns a misdirected read, one that returns the data of another address, into
+an error at position 10, which is reported and never corrected. Two cases of a failed device are
+at the edge of what the code can do.
+
+* A failed device and a misdirected read. In a codeword that has both a device error and an
+  address error, the syndromes can never locate to the failed device or to position 10. The
+  codeword is either uncorrectable or miscorrects to another device. The line rule then makes
+  the line uncorrectable whenever another codeword of the line names the failed device. The
+  line escapes only when the failed device happens to return correct data in every other
+  codeword. Without the rule, about one such read in 800 would be returned without poison.
+* A failed device on a poisoned line. The line is reported as corrected only if the device's
+  error value e_k in every codeword k equals p_k * 0x27 / (alpha^j + alpha^d) for one device j.
+  A constant error value can never do this, because the constants differ.
+
+Erasure decoding of a known failed device is not provided, because it needs two general GF
+multipliers in every lane.
+
+3 Units
+=======
+
+Each subchannel is one instance of ``ecc_subchannel`` and holds one copy of every unit except the
+register block. The units and their modules are listed below.
+
+=============================== ================================ =====================================
+Unit                            Module                           Function
+=============================== ================================ =====================================
+Nibble map, read                ``ecc_remap``                    10:1 nibble select per symbol position
+Decode lanes                    ``ecc_decode_lane`` x LANES      syndromes, locate, correct, classify
+Line classification             ``ecc_subchannel``               line class, device, codeword mask
+Expected read address queue     ``ecc_expect_queue``             32 descriptors in DFI order
+Return FIFO                     ``ecc_return_fifo``              eight half-lines to the fabric
+Write buffer                    ``ecc_write_buffer``             three macros, port arbitration
+Read-merge path                 ``ecc_merge``                    byte merge of read and buffered data
+Encode lanes                    ``ecc_encode_lane`` x 4          check symbols or poison
+Nibble map, write               ``ecc_remap``                    symbols onto DFI lanes
+Error counters and logs         ``ecc_error_log``                counts, thresholds, log, status
+Register block                  ``ecc_regs``                     register decode and configuration
+Register port crossing          ``ecc_reg_cdc``                  four-phase handshake across clocks
+=============================== ================================ =====================================
+
+Memories, clock gates and synchronizers sit behind small wrappers, which are listed below.
+
+=========================== ======================================================================
+Wrapper                     Contents
+=========================== ======================================================================
+``ecc_sram_64x256``         one fakeram7_64x256
+``ecc_regfile_64x64``       one fakeregfile_64x64, read data the cycle after the read
+``ecc_clock_gate``          ICGx1_ASAP7_75t_R, enable on ENA, ``scan_en`` on SE
+``ecc_sync``                two flip-flops, cleared by the domain's synchronous reset
+``ecc_reset_sync``          reset synchronizer of one domain (section 6.2)
+=========================== ======================================================================
+
+The address hash matrix and the code constants are held once in the RTL package and once in the
+reference model. The units have an active-high synchronous reset ``rst`` from their domain's
+reset tree, and ``scan_en`` goes to their clock gates.
+
+4 Pipelines
+===========
+
+4.1 Read
+--------
+
+A READ or MERGE descriptor accepted from the scheduler is pushed onto the expected queue as
+{merge, tag, slot, address}. The PHY returns lines in descriptor order, and a line is two
+consecutive cycles with ``dfi_<s>_rddata_valid`` high. Cycle 0 is the cycle of half 0. The
+stages of the 4-lane build are given below.
+
+====== ================================================ ===================================
+Cycle  Half 0 (codewords 0 to 3)                        Half 1 (codewords 4 to 7)
+====== ================================================ ===================================
+0      DFI input register, head of the queue popped
+1      nibble map, address hash of the head registered  DFI input register
+2      syndromes                                        nibble map
+3      locate                                           syndromes
+4      correct and classify                             locate
+5      held, written into the return FIFO               correct and classify, line class
+6      on ``fab_<s>_rd_*`` with ``rd_valid``            written into the return FIFO
+7                                                       on ``fab_<s>_rd_*`` with ``rd_last``
+====== ================================================ ===================================
+
+Half 0 is held until the whole line is classified, because a misdirected access can show in the
+address symbol of any codeword and the poison flag travels with both halves. The requirement
+allows 7 cycles, so the 4-lane build has one cycle in hand for a stage that timing may need.
+With 3 lanes the decode of a line takes three cycles, the read latency is exactly 7 and no stage
+can be added. MERGE lines pass through the same stages, are counted and logged like READ lines,
+and never enter the return FIFO.
+
+4.2 Return FIFO
+---------------
+
+DFI read data cannot be stalled. The return FIFO holds eight half-lines, counting the half on the
+fabric port, and admits a line whole or drops it whole. The scheduler is held off while the FIFO
+holds two or more halves, so a fabric stall also throttles new reads. The admission and stall
+rules at the port are given in the interface specification. A FIFO covering the full read round
+trip would need about 18 lines per subchannel, more than a third of the cell budget.
+
+4.3 WRITE and MERGE
+-------------------
+
+Both write operations end in the same encode pipeline. X is the cycle in which half 0 is on
+``dfi_<s>_wrdata``. A WRITE accepted in cycle t has X = t + 6. A MERGE has X = r + 10, where r is
+cycle 0 of its read line, and from X-10 to X-5 the MERGE line passes through the read stages of
+section 4.1. The stages are given below.
+
+====== ======== ======== ============================================ ============================
+X      WRITE    MERGE    Half 0                                       Half 1
+====== ======== ======== ============================================ ============================
+X-10            r        read line arrives, DFI slots reserved
+X-6    t                 descriptor accepted, DFI slots reserved
+X-5    t+1      r+5      WRITE waits, MERGE line class formed
+X-4    t+2      r+6      ``u_wbuf_lo`` and ``u_wbuf_mask`` read
+X-3    t+3      r+7      merge                                        ``u_wbuf_hi`` read
+X-2    t+4      r+8      encode, slot released on ``sch_<s>_free_*``  merge
+X-1    t+5      r+9      write map                                    encode
+X      t+6      r+10     on ``dfi_<s>_wrdata`` with ``wrdata_en``     write map
+X+1    t+7      r+11                                                  on ``dfi_<s>_wrdata``
+====== ======== ======== ============================================ ============================
+
+The merge takes each byte from the buffer where its enable is set. Other bytes come from the
+corrected read line for a MERGE and are 0x00 for a WRITE. A MERGE holds its corrected read
+halves from cycles 4 and 5 of the read line until the merge, and the registers after the merge
+stage pad its latency to exactly 10 in every build. A stage added to the MERGE path for timing
+takes one of these padding registers. A MERGE whose read line is poisoned (class 2 or 3, or a
+lone half 0) is written with the poison pattern. A WRITE is never poisoned.
+
+4.4 Buffer reads, slot release and DFI slots
+--------------------------------------------
+
+Each half is read from its own data macro exactly four cycles before its DFI write cycle, so
+``u_wbuf_lo`` and ``u_wbuf_hi`` are read in consecutive cycles and never together. The slot is
+released with a one-cycle pulse on ``sch_<s>_free_valid`` in X-2, the cycle after the last
+buffer read. The block keeps no slot ownership, so two descriptors that name one slot each read
+it and each release it.
+
+Each line reserves its DFI write cycles X and X+1 when it is accepted, a WRITE at X-6 and a MERGE
+at X-10. If either cycle is already reserved, the new line is discarded whole and COLLISION is
+reported. Because a MERGE reserves four cycles earlier than a WRITE, the discarded line is always
+a WRITE. Lines whose write cycles do not overlap never meet on a macro, so the buffer needs no
+arbitration between buffer reads.
+
+5 Memories
+==========
+
+Each subchannel holds three macros from the ASAP7 platform. A line buffer slot is split across
+the two single-port data macros, and its 64 byte enables are held in the 1R1W register file.
+
+==================== ===================== ================= =================================
+Instance             Macro                 Size (um)         Content of a slot
+==================== ===================== ================= =================================
+``u_wbuf_lo``        fakeram7_64x256       33.25 x 46.8      line bytes 0 to 31
+``u_wbuf_hi``        fakeram7_64x256       33.25 x 46.8      line bytes 32 to 63
+``u_wbuf_mask``      fakeregfile_64x64     8.36 x 28.0       byte enables of the line
+==================== ===================== ================= =================================
+
+A fabric write of half h writes 256 bits into one data macro and the 32 enable bits
+[32h+31:32h] through the register file's bit mask. The fabric inputs are registered first. A
+buffer read has priority over a fabric write to the same data macro, and a one-half holding
+register takes a fabric write whose macro is busy. At full rate each data macro then sees one
+read and one write every two cycles, and ``fab_<s>_wr_ready`` falls only while the holding
+register is full. The macros are not cleared by reset.
+
+Both macros have a read clock-to-output of 218 ps in their Liberty views. The views are
+typical-only (0.7 V, 25 C), so their arcs carry a 10% derate (240 ps), which leaves about 650 ps
+of the 941 ps cycle after setup and uncertainty for the logic behind a read. The platform ships
+no usable simulation model for either macro, so the project writes both from the LEF pins and
+the Liberty timing. Figures that rest on these views are estimates.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+============ ========= ======================== =========================================
+Clock        Period    Uncertainty              Domain
+============ ========= ======================== =========================================
+``clk_core`` 941 ps    28 ps setup, 8 ps hold   everything except the register port side
+``clk_reg``  10 ns     300 ps setup, 8 ps hold  register port handshake and read data
+============ ========= ======================== =========================================
+
+Setup is checked at SS with extracted parasitics and 5% OCV, and hold at SS and FF. SLVT cells
+are limited to 28% of the cells, and LVT is the default. The only paths between the domains are
+synchronizer inputs and the register address, write data and read data, which are sampled as
+qualified data while a synchronized request or acknowledge holds them stable.
+
+6.2 Reset synchronizer
+----------------------
+
+Each domain has one ``ecc_reset_sync``. Its pin is asserted asynchronously into two flip-flops
+with asynchronous reset, which also synchronize the release. Two ordinary flip-flops follow,
+and the last one drives the domain's synchronous reset tree. All other flip-flops have a
+synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+The two ordinary flip-flops are there because the assertion is asynchronous too. Without them,
+an assertion between clock edges would reach the reset tree unaligned to the clock. Flip-flops
+near the root could then enter reset one cycle before those at the far end, and outputs such as
+``fab_<s>_rd_valid`` and ``fab_<s>_rd_poison`` could disagree for a cycle. The first ordinary
+flip-flop can go metastable on an assertion, and the second resolves it, so the reset tree is
+timed as an ordinary path from a flip-flop of its own clock. In ``scan_mode`` the domain reset is
+the pin itself. The clock must run while its reset is low.
+
+6.3 Core reset
+--------------
+
+A core reset alone returns all core state to its reset values. Maps become identity, thresholds
+0, counters 0, logs empty and status 0, and queues, FIFOs and reservations empty. Reads and
+writes in flight are lost. The write buffer macros keep their contents, which are stale after a
+reset, so the fabric writes both halves again before a slot is used.
+
+During the reset every ready, valid and enable output of the subchannels is 0
+(``sch_<s>_cmd_ready``, ``sch_<s>_free_valid``, ``fab_<s>_rd_valid``, ``fab_<s>_wr_ready`` and
+``dfi_<s>_wrdata_en``), even between the two halves of a line, and DFI read data is ignored.
+After it ``fab_<s>_wr_ready`` rises as soon as the synchronized reset ends, while
+``sch_<s>_cmd_ready`` stays low through the blackout (section 6.5). The cycle counts are given
+in the interface specification.
+
+The register domain is not reset. ``reg_irq`` falls once the cleared status reaches it. A
+register request that the core had not served is served once after the core reset ends. A
+request that the core had served but whose acknowledge had not yet reached ``clk_reg`` is
+served again after the reset. Every register is idempotent (no read side effects, and a write
+stores its value), so the state is then the same as after one access following the reset.
+
+6.4 Register reset
+------------------
+
+A register reset alone clears the ``clk_reg`` side of the register port. ``reg_ack``,
+``reg_rdata`` and ``reg_irq`` are 0 while ``rst_reg_n`` is low. The request flip-flop is reset,
+so no request reaches the core and a write attempted during the reset has no effect. Core state,
+traffic and every subchannel port are untouched. After the release, ``reg_irq`` follows the core
+status again once the synchronizer has refilled.
+
+6.5 Post-reset blackout
+-----------------------
+
+After a core reset the PHY still returns data for reads issued before it. Matched to the
+emptied expected queue, or to new descriptors, that data would be returned under new tags. The
+block therefore keeps ``sch_<s>_cmd_ready`` low and ignores DFI read data for 64 cycles after the
+synchronized core reset is released. This only works if the PHY returns the first beat of every
+read within 64 core cycles of its descriptor, which is an integration rule of the block.
+
+6.6 Register port crossing
+--------------------------
+
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are registered in ``clk_reg`` under
+the register reset. The ``clk_reg`` side of ``ecc_reg_cdc`` raises a request, which ``ecc_sync``
+carries into ``clk_core``. The core then samples the address and data as qualified data,
+performs the access through ``ecc_regs`` and raises its acknowledge, holding it until the
+request falls. The acknowledge returns through ``ecc_sync``. The ``clk_reg`` side captures the
+read data, raises ``reg_ack`` and withdraws its request at the same edge. It holds ``reg_ack``
+until ``reg_req`` is sampled low, and starts a new request to the core only after the
+synchronized core acknowledge is low.
+
+The request is withdrawn when the acknowledge is captured, not when ``reg_req`` falls, so that a
+core reset after the acknowledge can never make the core serve the access again. All
+configuration and status registers are in ``clk_core``. ``reg_irq`` is the OR of the enabled
+status bits, registered in ``clk_core`` and synchronized into ``clk_reg``.
+
+7 Modes, scan and clock gating
+==============================
+
+The block has two modes, which are listed below.
+
+======== ====================== ===================== ==========================================
+Mode     ``scan_en``            ``scan_mode``         Clocks and timing
+======== ====================== ===================== ==========================================
+func     0                      0                     941 ps and 10 ns, all paths timed
+shift    1                      1                     both clocks at 100 MHz, scan paths only
+======== ====================== ===================== ==========================================
+
+The design is full scan with 32 chains, one for each ``scan_in`` bit. Thirty-one chains are in
+``clk_core`` and one is in ``clk_reg``, and no chain crosses a domain. ``scan_out`` is tied to 0
+in the RTL, and the chains are stitched in the layout. The reset synchronizers are bypassed by
+``scan_mode``.
+
+Clock gates are ICGx1_ASAP7_75t_R cells behind ``ecc_clock_gate``, with the enable on ENA and
+``scan_en`` on SE, so every gate is open during shift. The RTL gates wide register banks that
+load under an enable, such as queue entries, FIFO entries, held line data and configuration.
+
+8 Floorplan and clocking
+========================
+
+8.1 Outline
+-----------
+
+The outline is a rectangle 1.3 times as wide as tall, sized for 48% starting utilization.
+Utilization is the synthesized standard-cell area, scan flip-flops included, plus the macro
+area, over the core area. The figures below are plan estimates, which the first synthesis
+replaces. The outline is frozen at RTL freeze from the synthesized area.
+
+================================= ================================ ==============
+Quantity                          Derivation                       Value
+================================= ================================ ==============
+Macro area                        4 x 33.25 x 46.8 + 2 x 8.36 x 28  6,693 um2
+Standard-cell area                about 52,000 cells (section 10)  9,500 um2
+Core area at 48%                  (6,693 + 9,500) / 0.48           33,700 um2
+Core height                       sqrt(33,700 / 1.3)               161 um
+Core width                        1.3 x 161                        209 um
+Macro column height               2 x 46.8 + 28.0                  121.6 um
+Space above the south band        161 - 25                         136 um
+Left above the column             136 - 121.6                      14.5 um
+Logic width beside the columns    (209 - 2 x 33.25) / 2            71 um per half
+================================= ================================ ==============
+
+The macros take 20% of the core, so the standard cells fill about 35% of the rest. The 14.5 um
+above the macro columns hold the halos and the north band where it passes over the center.
+
+8.2 Placement
+-------------
+
+Subchannel A occupies the west half and B the east half, mirrored about the vertical center
+line. The regions follow the data flow from the DFI at the south to the fabric at the north.
+
+========================================= =========================================================
+Region                                    Contents
+========================================= =========================================================
+South band, about 25 um                   DFI pins, DFI input and output registers, nibble maps
+Center of the die                         both macro columns back to back, pins facing their half
+Beside each macro column                  merge stage, encode lanes, write buffer control
+Outer part of each half                   decode lanes, line classification, expected queue
+North band                                return FIFO, fabric input and output registers
+West edge                                 command, register port, clock and reset pins
+East edge                                 scan pins
+========================================= =========================================================
+
+Each macro column stands on the south band. A's two fakeram7_64x256 and its register file are
+stacked with pins facing west, and B's are mirrored beside them with pins facing east. The
+macros obstruct M1 to M4 only, so wires that cross the center, such as B's command and
+configuration wires, use M5 to M7. Each macro keeps a channel on its pin side wide enough for the
+merge wiring, and halos elsewhere.
+
+DFI pins are ordered by nibble lane, so that the 32 bits of one device over a cycle lie
+together. Each nibble map is then a crossbar across its half, which makes the center of each
+half wire-bound, and no other through-traffic is planned there. Signal routing uses M1 to M7.
+
+8.3 Pins
+--------
+
+The pin counts and the average pitch they leave on each edge are derived below.
+
+======= ================================ ====== ========== ============ ===================
+Edge    Ports                            Pins   Length     Layer        Tracks per pin
+======= ================================ ====== ========== ============ ===================
+South   ``dfi_*``                        1,284  209 um     M5, 48 nm    3.4
+North   ``fab_*``                        1,130  209 um     M5, 48 nm    3.9
+West    ``sch_*``, ``reg_*``, clocks     198    161 um     M4, 48 nm    17
+East    ``scan_*``                       66     161 um     M4, 48 nm    51
+======= ================================ ====== ========== ============ ===================
+
+8.4 Clock distribution
+----------------------
+
+The ``clk_core`` tree is rooted near the die center. Its sinks are clock gates and flip-flops,
+and the six macros hang on the same tree as the registers rather than on a tree of their own.
+Port registers must arrive within 5% of the period (47 ps) of the mean insertion delay, so that
+the port budgets hold at every pin. The ``clk_reg`` domain holds only the register port side,
+which is placed by its pins on the west edge.
+
+9 Power and IR drop
+===================
+
+The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on M8 (horizontal) and M9
+(vertical). The M9 straps are the block's supply pins. M6 joins M8 through stacked vias in M7,
+which otherwise carries signals. Macro supplies connect through M5 straps over each macro.
+
+Static IR drop must stay within 3% of the supply on VDD and on VSS, which is 18.9 mV at the
+0.63 V of the SS corner. The block is flat, so the whole limit applies to its own grid, measured
+from the M9 pins. The chip grid above has its own share. The macro power used for the analysis is
+an estimate.
+
+===================== ======== ========== ====================
+Macro                 Count    Each       Total
+===================== ======== ========== ====================
+fakeram7_64x256       4        4 mW       16 mW
+fakeregfile_64x64     2        1.5 mW     3 mW
+===================== ======== ========== ====================
+
+The 19 mW of the macros, about 30 mA at 0.63 V, is drawn in the center columns. Standard-cell
+power comes from the activity of the workload run.
+
+10 Size budget
+==============
+
+The stated size is about 52,000 placed cells plus the six macros. The first estimate of
+synthesized cells by unit, for both subchannels, is below.
+
+======================================== ========== ============
+Unit                                     Cells      Flip-flops
+======================================== ========== ============
+Nibble maps, both directions             8,000      2,600
+Decode lanes (8)                         8,000      2,200
+Encode lanes and merge                   4,500      1,700
+Return FIFO and line classification      4,500      2,300
+Expected queues                          5,000      3,000
+Counters, logs, register block           4,000      1,800
+Total                                    34,000     13,600
+======================================== ========== ============
+
+Placement repair, hold buffers and the clock tree are expected to add 30 to 40%, which gives
+44,000 to 48,000 placed cells, 8 to 15% under the stated size. The decode lanes move the size
+most, and the 3-lane variant saves about 2,000 cells. A return FIFO sized for the full round trip
+was not adopted (section 4.2). The first synthesis replaces this estimate.
+
+11 Verification
+===============
+
+A Python reference model of the code, the maps and the classification comes before the RTL. The
+self-checking testbench is written from this specification and the interface specification, not
+from the RTL. The planned runs are listed below.
+
+============= ===================================================================================
+Run           What it checks
+============= ===================================================================================
+model tests   encode and decode over every device and error value, poison, hash, line rule
+workload      full-rate reads and writes on both subchannels, throughput and latency figures
+errors        device errors, failed devices, misdirected reads, poison, counters and log
+merges        MERGE latency on every line, MERGE and WRITE on adjacent and colliding slots
+stalls        fabric stalls inside the stall rule (no loss) and beyond it (overrun)
+resets        each reset alone in mid-traffic, access in the first cycle after each reset
+registers     every register, access types, reset values, register writes against updates
+============= ===================================================================================
+
+The workload run prints the figures below, which the sign-off limits bind. The throughput
+figures count payload bytes (64 a line) for both subchannels over a steady-state window of whole
+lines of at least 10,000 cycles.
+
+================================== =================================================== =================
+Figure line                        Meaning                                             Limit
+================================== =================================================== =================
+``FIGURE read_mbps N``             bytes returned to the fabric per microsecond        at least 68,000
+``FIGURE write_mbps N``            bytes sent on DFI write data per microsecond        at least 68,000
+``FIGURE read_latency_cycles N``   largest count from first DFI beat to first return   at most 7
+``FIGURE merge_latency_cycles N``  largest count from first read beat to first write   10
+================================== =================================================== =================
+
+The 3-lane variant runs the functional runs at DDR5-5600 command spacing. The project's own
+scripts add a scan shift simulation through every chain and a four-state simulation in which no
+control output is unknown after reset.
