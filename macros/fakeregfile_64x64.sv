@@ -1,0 +1,34 @@
+// ============================================================================
+// fakeregfile_64x64.sv   simulation model of the 1R1W 64x64 register file
+// ============================================================================
+
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [63:0] wdata_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic        wclk,
+  input  logic        rclk
+);
+
+  logic [63:0] memory [64];
+
+  // bit-masked write
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // A read of the address written in the same cycle returns the old word,
+  // because the array update is a nonblocking assignment.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
