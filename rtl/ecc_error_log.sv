@@ -280,22 +280,30 @@ module ecc_error_log (
   // Read multiplexer
   // ==========================================================================
 
+  logic [31:0] read_data;
+
   always_comb begin
-    reg_rdata = '0;
+    read_data = '0;
     case (word)
-      WORD_THRESHOLD_HIT:  reg_rdata[9:0]  = threshold_hit;
-      WORD_UNCORR_COUNT:   reg_rdata[15:0] = uncorr_count;
-      WORD_ADDR_ERR_COUNT: reg_rdata[15:0] = addr_err_count;
-      WORD_LOG_STATUS:     reg_rdata[24:0] = {log_merge, log_tag, log_cw_mask, 1'b0, log_device, log_class, log_valid};
-      WORD_LOG_ADDRESS:    reg_rdata       = log_address;
-      WORD_OVERRUN_TAG:    reg_rdata[7:0]  = last_overrun_tag;
-      WORD_COLLISION_SLOT: reg_rdata[5:0]  = last_collision_slot;
+      WORD_THRESHOLD_HIT:  read_data[9:0]  = threshold_hit;
+      WORD_UNCORR_COUNT:   read_data[15:0] = uncorr_count;
+      WORD_ADDR_ERR_COUNT: read_data[15:0] = addr_err_count;
+      WORD_LOG_STATUS:     read_data[24:0] = {log_merge, log_tag, log_cw_mask, 1'b0, log_device, log_class, log_valid};
+      WORD_LOG_ADDRESS:    read_data       = log_address;
+      WORD_OVERRUN_TAG:    read_data[7:0]  = last_overrun_tag;
+      WORD_COLLISION_SLOT: read_data[5:0]  = last_collision_slot;
       default: begin
         if ((word[5:4] == 2'b01) && (word[3:0] < 4'd10)) begin
-          reg_rdata[15:0] = dev_count[word[3:0]];
+          read_data[15:0] = dev_count[word[3:0]];
         end
       end
     endcase
+  end
+
+  // The read data is registered here because subchannel B lies across the
+  // macro columns from the register block; the block samples it a cycle later.
+  always_ff @(posedge clk) begin
+    reg_rdata <= read_data;
   end
 
 endmodule

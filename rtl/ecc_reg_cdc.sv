@@ -175,14 +175,18 @@ module ecc_reg_cdc (
     end
   end
 
-  // Access, then read data one cycle later
+  // Access, then read data two cycles later
+  logic access_late;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      access <= 1'b0;
-      done   <= 1'b0;
+      access      <= 1'b0;
+      access_late <= 1'b0;
+      done        <= 1'b0;
     end else begin
-      access <= start;
-      done   <= access;
+      access      <= start;
+      access_late <= access;
+      done        <= access_late;
     end
   end
 

@@ -226,11 +226,23 @@ module ecc_regs (
     endcase
   end
 
+  // Read data is taken one cycle after the access, when the error logs'
+  // registered read data for this address has arrived.
+  logic access_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_late <= 1'b0;
+    end else begin
+      access_late <= access;
+    end
+  end
+
   logic rdata_clk;
 
   ecc_clock_gate u_rdata_gate (
     .clk       (clk),
-    .enable    (rst || access),
+    .enable    (rst || access_late),
     .scan_en   (scan_en),
     .gated_clk (rdata_clk)
   );
@@ -238,7 +250,7 @@ module ecc_regs (
   always_ff @(posedge rdata_clk) begin
     if (rst) begin
       access_rdata <= '0;
-    end else if (access) begin
+    end else if (access_late) begin
       access_rdata <= read_data;
     end
   end
