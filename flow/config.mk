@@ -1,0 +1,79 @@
+# ============================================================================
+# config.mk   flow settings for buddleia_ecc on asap7
+# ============================================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME     = buddleia_ecc
+export DESIGN_NICKNAME = buddleia_ecc
+export PLATFORM        = asap7
+
+# ============================================================================
+# Netlist and constraints
+# ============================================================================
+
+# Synthesis runs outside this flow, and its netlist is handed in.
+export VERILOG_FILES       = $(SYNTH_NETLIST)
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = $(ROOT_DIR)/constraints/buddleia_ecc_flow.sdc
+
+export NUM_CORES = 8
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The memories have one typical view, which stands in at both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform sets its own list after this file, so this one overrides it.
+# DFFHQx4 has no scan twin. Scan flops stay free so that repair can size them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQ*
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+OUTLINE ?= $(FLOW_DIR)/outline.mk
+include $(OUTLINE)
+
+export IO_CONSTRAINTS      = $(FLOW_DIR)/io.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.55
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+# M8 and M9 carry the supply mesh only.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+

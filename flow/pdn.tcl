@@ -1,0 +1,63 @@
+# ============================================================================
+# pdn.tcl   supply grid from M1 rails to the M9 pins
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps, as in the platform's grid
+set m6_width   0.288
+set m6_spacing 0.096
+set m6_pitch   5.4
+set m6_offset  0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+
+# Mesh. M6 and M8 both run east-west, and M7 carries signals, so every M8
+# strap is centred on an M6 strap of its own net: the first net one M6 pitch
+# in, the second one pitch further. The stacked vias then fill the overlap.
+set m8_width  1.6
+set m8_pitch  [expr {4 * $m6_pitch}]
+set m6_centre [expr {$m6_offset + $m6_width / 2.0}]
+set m6_apart  [expr {$m6_width + $m6_spacing}]
+set m8_offset [expr {$m6_centre + $m6_pitch - $m8_width / 2.0}]
+set m8_spacing [expr {$m6_pitch + $m6_apart - $m8_width}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.6
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# One via array along a whole M6 and M8 overlap would lay an M7 bar across
+# the die, wider than M7 allows (0.64 um) and closed to M7 signals. The stacks
+# are split into single vias every 1.92 um (30 M7 tracks), each on its own
+# M7 landing, so that M7 signals pass between them.
+add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 1.92}
+
+# V8 at 0.114 um, held to the rule deck's via spacing
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Macro grid
+# ============================================================================
+
+# The memories' supply pins run east-west on M4, under the core grid's M5
+# straps, which cross every macro.
+define_pdn_grid -name memories -voltage_domains CORE -macro \
+  -cells {fakeram7_64x256 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
