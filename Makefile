@@ -5,6 +5,7 @@
 ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/scripts/checks.mk
 
 TOP     := buddleia_ecc
 THREADS := 8
@@ -22,15 +23,22 @@ LOGS        := $(BUILD)/logs/asap7/$(TOP)/base
 REPORTS     := $(BUILD)/reports/asap7/$(TOP)/base
 FLOW_SDC    := $(ROOT)/constraints/buddleia_ecc_flow.sdc
 
-FLOORPLAN_INPUTS := $(FLOW_SDC) $(OUTLINE) $(addprefix $(ROOT)/flow/,config.mk floorplan.tcl io.tcl pdn.tcl scan_replace.tcl)
-PLACE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk scan_stitch.tcl)
+FLOORPLAN_INPUTS := $(FLOW_SDC) $(OUTLINE) $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl floorplan.tcl io.tcl pdn.tcl scan_replace.tcl)
+PLACE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl scan_stitch.tcl)
+CTS_INPUTS       := $(ROOT)/tools/tools.mk $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl cts_prepare.tcl cts_repair.tcl)
+GRT_INPUTS       := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl global_route.tcl)
+ROUTE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl)
+FINAL_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl final_report.tcl)
+ECO_INPUTS       := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl eco.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
-         OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST=$(NETLIST) OUTLINE=$(OUTLINE)
+         OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) \
+         $(LAYOUT_SETTINGS)
 
-.PHONY: all synth cells outline floorplan place flow-ci check-floorplan timing versions clean FORCE
-all: place
+.PHONY: all synth cells outline floorplan place cts grt route final eco handoff picture signoff
+.PHONY: flow-ci check-floorplan timing clock-report versions clean FORCE
+all: final
 
 # ============================================================================
 # Content stamps
@@ -52,6 +60,25 @@ $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 
 $(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(STAMPS)/floorplan.sha $(PLACE_INPUTS),)
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(STAMPS)/place.sha $(CTS_INPUTS),)
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(STAMPS)/cts.sha $(GRT_INPUTS),)
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(STAMPS)/grt.sha $(ROUTE_INPUTS),)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$(STAMPS)/route.sha $(FINAL_INPUTS),)
+
+$(STAMPS)/eco.sha: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,$(STAMPS)/final.sha $(ECO_INPUTS) $(wildcard $(ECO_SPEF_DIR)/*.spef),)
+
+# A DEF beside each saved database, for the tools that cannot read it
+write_def = ODB_FILE=$(RESULTS)/$(1).odb DEF_FILE=$(RESULTS)/$(1).def \
+  $(LAYOUT_SHELL) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$(1)_def.log
 
 # ============================================================================
 # Synthesis
@@ -98,6 +125,92 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	ODB_FILE=$@ DEF_FILE=$(RESULTS)/3_place.def $(LAYOUT_SHELL) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/3_def.log
 
 # ============================================================================
+# Clock tree: memories on the register tree, repair behind the tree
+# ============================================================================
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-cts
+	$(call write_def,4_cts)
+
+# ============================================================================
+# Routing: global route (stops on overflow), detailed route, filler cells
+# ============================================================================
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) do-5_1_grt
+	$(call write_def,5_1_grt)
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,5_route)
+
+# ============================================================================
+# Final: extraction, reports, DEF, netlist, GDS
+# ============================================================================
+
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# ============================================================================
+# ECO: repair on the routed database, into the eco variant
+# ============================================================================
+
+# ECO_SPEF_DIR may name a sign-off run's parasitics of the base layout
+# (make eco ECO_SPEF_DIR=build/signoff/backend/parasitics). Without it the
+# routed wires are extracted in the ECO session.
+ECO_RESULTS  := $(BUILD)/results/asap7/$(TOP)/eco
+ECO_SPEF_DIR ?=
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
+	ECO_RESULTS=$(ECO_RESULTS) ECO_SPEF_DIR=$(or $(ECO_SPEF_DIR),none) \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Timing views are written one corner a session, from the functional
+# constraints without their driving cells.
+HANDOFF  := $(ROOT)/build/handoff
+VIEW_SDC := $(BUILD)/views/$(TOP)_views.sdc
+
+handoff: $(HANDOFF)/$(TOP).lef
+
+$(HANDOFF)/$(TOP).lef: $(ECO_RESULTS)/6_final.odb $(ROOT)/flow/abstract.tcl $(ROOT)/constraints/$(TOP)_func.sdc
+	mkdir -p $(HANDOFF) $(dir $(VIEW_SDC))
+	grep -v '^set_driving_cell' $(ROOT)/constraints/$(TOP)_func.sdc > $(VIEW_SDC)
+	VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) VIEW_LEF=0 $(ORFS) FLOW_VARIANT=eco CORNERS=fast \
+	  run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
+	VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) VIEW_LEF=1 $(ORFS) FLOW_VARIANT=eco CORNERS=slow \
+	  run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
+	cp $(ECO_RESULTS)/6_final.gds  $(HANDOFF)/$(TOP).gds
+	cp $(ECO_RESULTS)/6_final.v    $(HANDOFF)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp $(ROOT)/constraints/$(TOP)_func.sdc $(ROOT)/constraints/$(TOP)_shift.sdc $(HANDOFF)/
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+picture: $(ROOT)/doc/layout.png
+
+$(ROOT)/doc/layout.png: $(ECO_RESULTS)/6_final.odb $(ROOT)/scripts/layout_picture.tcl
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	@test -s $@ || { tail $(BUILD)/picture.log; exit 1; }
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -111,12 +224,32 @@ flow-ci: $(RESULTS)/3_place.odb
 	RESULTS_DIR=$(RESULTS) FLOW_SDC=$(FLOW_SDC) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/check_place.tcl
 	$(MAKE) --no-print-directory check-floorplan
 
-# Timing of a saved stage in one mode at the slow corner
-# (make timing STAGE=3_place MODE=func)
-STAGE ?= 3_place
-MODE  ?= func
+# Timing of a saved stage in one mode at one corner
+# (make timing STAGE=3_place MODE=func TIMING_CORNER=slow)
+STAGE         ?= 3_place
+MODE          ?= func
+TIMING_CORNER ?= slow
 timing: $(RESULTS)/$(STAGE).odb
-	REPORT_STAGE=$(STAGE) REPORT_SDC=$(ROOT)/constraints/$(TOP)_$(MODE).sdc $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)
+	REPORT_STAGE=$(STAGE) REPORT_SDC=$(ROOT)/constraints/$(TOP)_$(MODE).sdc REPORT_CORNER=$(TIMING_CORNER) \
+	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)_$(TIMING_CORNER)
+
+# Clock skew and insertion delay at the registers of the final layout
+clock-report: $(ECO_RESULTS)/6_final.odb
+	for corner in slow fast; do \
+	  CLOCK_SDC=$(ROOT)/constraints/$(TOP)_func.sdc $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner \
+	    run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
+	done
+
+# Every stage from the checkout to the GDS, the ECO included, then the
+# sign-off command and the project's own checks. Each part runs, and the
+# target fails if any of them failed.
+SIGNOFF_OUT := $(ROOT)/build/signoff/full
+signoff: eco
+	@status=0; \
+	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -125,3 +258,22 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF_CONFIG := $(ROOT)/signoff/$(TOP).toml
+CI_OUT         := $(ROOT)/build/signoff
+
+.PHONY: ci test-model test-function test-early
+test-model:
+	python3 -m pytest -q $(ROOT)/model
+
+test-function:
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
+
+test-early: $(RESULTS)/3_place.odb
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
+
+ci: test-model test-function flow-ci test-early
