@@ -2,7 +2,9 @@
 // buddleia_ecc.sv   chipkill ECC data path of one DDR5 channel
 // ============================================================================
 
-module buddleia_ecc (
+module buddleia_ecc #(
+  parameter int DECODE_LANES = 4
+) (
   input  logic          clk_core,
   input  logic          clk_reg,
   input  logic          rst_core_n,
@@ -77,8 +79,6 @@ module buddleia_ecc (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]   scan_out
 );
-
-  localparam int DECODE_LANES = 4;
 
   // ==========================================================================
   // Resets

@@ -114,19 +114,29 @@ module ecc_subchannel
   // ==========================================================================
   // Command ready
   // ==========================================================================
-  // The queue bound counts the push in flight and a possible acceptance this
-  // cycle. The return backlog is predicted for the next cycle, so that ready
-  // is low in exactly the cycles in which the FIFO holds two or more halves.
+  // The queue bound counts the push in flight and an acceptance this cycle,
+  // and frees an entry as soon as its line's first beat is on the DFI, one
+  // cycle before the queue pops it. Ready then falls only when 32 reads are
+  // outstanding at the port.
+  // The return backlog is predicted for the next cycle, so that ready is low
+  // in exactly the cycles in which the FIFO holds two or more halves.
   logic [5:0] expect_count;
   logic [3:0] return_count;
   logic       return_push;
   logic       return_pop;
-  logic [6:0] expect_bound;
+  logic [7:0] expect_bound;
+  logic       early_half0;
   logic       expect_room;
   logic       return_backlog;
 
-  assign expect_bound = 7'(expect_count) + 7'(expect_push) + 7'(command_ready_q);
-  assign expect_room  = (expect_bound <= 7'd31);
+  logic       command_accept;
+  logic       line_start;
+  logic       half0_start;
+
+  assign command_accept = sch_cmd_valid & command_ready_q;
+  assign early_half0    = dfi_rddata_valid & ~half0_start;
+  assign expect_bound   = 8'(expect_count) + 8'(expect_push) + 8'(command_accept) - 8'(line_start) - 8'(early_half0);
+  assign expect_room    = ($signed(expect_bound) <= 8'sd31);
   assign return_pop   = fab_rd_valid & fab_rd_ready;
 
   always_comb begin
@@ -163,8 +173,6 @@ module ecc_subchannel
   logic         phase_q;
   logic         line_open_q;
   logic         expect_empty;
-  logic         half0_start;
-  logic         line_start;
   logic         line_discard;
   logic         line_half1;
   logic         line_lone;
