@@ -50,6 +50,7 @@
   "bench": {
     "top": "buddleia_ecc_tb",
     "files": [
+      "tb/buddleia_ecc_tb_pkg.sv",
       "tb/buddleia_ecc_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,10 @@
       "+test=merges",
       "+test=stalls",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=vectors",
+      "+test=mixed",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
