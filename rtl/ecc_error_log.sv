@@ -231,7 +231,7 @@ module ecc_error_log (
     end else if (log_capture) begin
       log_valid   <= 1'b1;
       log_class   <= line_class;
-      log_device  <= line_device;
+      log_device  <= (line_class == 2'd1) ? line_device : 4'd0;
       log_cw_mask <= line_cw_mask;
       log_tag     <= line_tag;
       log_merge   <= line_merge;
