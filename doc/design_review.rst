@@ -8,7 +8,8 @@ Buddleia-ECC design review
 
 The plan was reviewed against the requirements before design work, and again where later work
 changed it. The table below gives each fault found and the run that covers it. The testbench
-runs are named as in the specification, section 11.
+runs are named as in the specification, section 11, and pass in both builds. Checks that have
+not run yet are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -25,75 +26,76 @@ runs are named as in the specification, section 11.
      - high
      - Each half is read from its own macro four cycles before its DFI write cycle, and a
        one-half holding register takes a fabric write whose macro is busy.
-     - workload run, ``write_mbps`` at least 68,000 (planned)
+     - workload run, ``write_mbps`` 68,012
    * - R2
      - DFI read data cannot stall. A four-entry return FIFO filled under single-cycle fabric
        stalls and dropped data, and a six-cycle stall dropped data at once.
      - high
      - Eight half-lines, descriptors held off while two or more are queued, a stated stall rule
        and a reported overrun. A FIFO for the full round trip would exceed a third of the cells.
-     - stalls run (planned)
+     - stalls run, mixed run
    * - R3
      - Merged write data came in cycle 8 (9 with three lanes), but the scheduler times the
        write by 10 cycles, so it collided with a WRITE placed at cycle 8.
      - high
-     - MERGE latency exactly 10 in every build, padded after the merge. Exact WRITE latency, and
+     - MERGE latency exactly 10 in every build, padded before the merge. Exact WRITE latency, and
        slot collisions reported.
-     - merges run, ``merge_latency_cycles`` equal to 10 on every MERGE (planned)
+     - merges run, ``merge_latency_cycles`` 10 on every MERGE
    * - R4
      - Three lanes return at most 45.3 GB/s against 68 GB/s. Counting check bits let a
        design at 80% of the line rate pass, and a peak-rate figure failed on one lost line.
      - medium
-     - Four lanes are signed off, and the 3-lane variant runs the functional runs at DDR5-5600
-       spacing. Figures count payload bytes over at least 10,000 cycles.
-     - 3-lane variant runs, workload run figures (planned)
+     - Four lanes are the default build, which sign-off binds, and the 3-lane build runs the
+       functional runs at DDR5-5600 spacing. Figures count payload bytes over at least 10,000
+       cycles.
+     - every run in the 3-lane build (``read_mbps`` 45,341), workload run figures
    * - R5
      - The macro column (121.6 um) left 4.4 um of a 151 um core for halos and the west ports.
      - high
      - Both macro columns stand back to back at the center line on the south band, pins facing
        their own half. Wires cross them on M5 to M7.
-     - first placed floorplan, floorplan check of macros and pin sides (planned)
+     - floorplan check of macros and pin sides in runs r01 to r03
    * - R6
      - 196 x 151 um is 29,596 um2, not 31,700 um2 (51.4% utilization).
      - low
-     - The core is derived near 33,700 um2 from the estimate, and the outline is set from the
-       first synthesis at RTL freeze.
-     - first synthesis cell count, utilization in the floorplan check (planned)
+     - The outline is set from the first synthesis, 209.196 x 160.920 um (33,664 um2) at 48.07%.
+     - first synthesis (48,745 cells), floorplan check at 48.15% in run r03
    * - R7
      - With one device failed, a read misdirected by one address bit miscorrected two codewords
        to other devices in about 1 read in 800 and returned them without poison.
      - medium
      - A line whose corrected codewords name more than one device is uncorrectable. Erasure
        decoding was not adopted, because it needs two GF multipliers in every lane.
-     - model tests of a failed device with misdirected reads, errors run (planned)
+     - model tests of a failed device with misdirected reads, errors run
    * - R8
      - With ``rst_reg_n`` low a threshold write reached the core, and a core reset in mid-read
        dropped the acknowledge while ``reg_req`` was high.
      - medium
-     - Port inputs registered under ``rst_reg_n``, the core acts only with both domains out of
-       reset, and a pending request is served once after a core reset.
-     - resets run, registers run (planned)
+     - Port inputs registered under ``rst_reg_n``, a request passed to the core only after two
+       samples of ``reg_req`` high, and a pending request served once after a core reset.
+     - resets run, registers run
    * - R9
      - One poison constant gave all eight codewords the same syndromes, so after one device
        failed a poisoned line could be returned as corrected.
      - high
      - Per-codeword poison constants p_k = k+1.
-     - model test over every device and error value, errors run (planned)
+     - model test over every device and error value, errors run
    * - R10
      - After a core reset, read data still in flight was matched to new reads.
      - high
-     - A 64-cycle blackout of ``sch_<s>_cmd_ready`` and DFI read data, and a PHY round-trip rule.
-     - resets run (planned)
+     - A blackout of ``sch_<s>_cmd_ready`` and DFI read data after a core reset, and a PHY
+       round-trip rule of 64 cycles.
+     - resets run
    * - R11
      - Reset assertion reached synchronous-reset flip-flops unaligned to the clock, so outputs
        such as ``fab_<s>_rd_valid`` and ``fab_<s>_rd_poison`` could disagree for a cycle.
      - medium
      - Two ordinary flip-flops after each reset synchronizer.
-     - reset synchronizer structure, resets run (planned)
+     - resets run, four-state reset simulation of the netlist (planned)
    * - R12
      - A core reset after the acknowledge could make the core repeat an acknowledged register
        access.
      - medium
      - ``clk_reg`` withdraws its request when it captures the acknowledge and holds ``reg_ack``
-       until ``reg_req`` falls.
-     - resets run (planned)
+       until ``reg_req`` falls. The core starts no access for 63 cycles after its reset.
+     - resets run, registers run

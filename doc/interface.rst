@@ -145,15 +145,17 @@ Op      Name     Effect
 3       reserved accepted with no effect
 ======= ======== ========================================================================
 
-``sch_<s>_cmd_ready`` is low for every op in each of these cases:
+``sch_<s>_cmd_ready`` is low for every op in these cases and high otherwise:
 
-* while the core is in reset and during the post-reset blackout (section 7)
-* while the return FIFO holds two or more half-lines
-* while the expected queue holds 32 descriptors
+* during a core reset and the blackout after it (section 7.2)
+* in exactly the cycles in which the return FIFO holds two or more half-lines
+* in exactly the cycles in which 32 READ and MERGE descriptors are outstanding
+* in the cycle after a WRITE or reserved op is accepted while 31 are outstanding
 
-A READ or MERGE is in the expected queue from the cycle after it is accepted. The slot of a
-WRITE or MERGE is released by a one-cycle pulse on ``sch_<s>_free_valid`` with the slot on
-``sch_<s>_free_slot``. The block keeps no slot ownership.
+A READ or MERGE is outstanding from the cycle after it is accepted through the cycle after its
+half 0 on the DFI, and read data can be matched to it from the cycle after it is accepted. The
+slot of a WRITE or MERGE is released by a one-cycle pulse on ``sch_<s>_free_valid`` with the slot
+on ``sch_<s>_free_slot``. The block keeps no slot ownership.
 
 4 Read return
 =============
@@ -169,10 +171,11 @@ apart. The PHY must return the first beat of a read within 64 clk_core cycles of
 which its descriptor was accepted, and no earlier than the cycle after it.
 
 Two faults of the PHY are detected. If valid is low in the cycle after half 0, the line is a lone
-half 0. It is treated as a line of class UNCORRECTABLE with half 1 data not specified, so a READ
-returns it with poison and a MERGE writes the poison pattern. DFI_PROTOCOL is set. Read data that
-arrives while the expected queue is empty is discarded and sets DFI_PROTOCOL. A line whose half 0
-is discarded this way also has its half 1 discarded.
+half 0. It takes class UNCORRECTABLE whatever its codewords show, with bits 7:4 of the codeword
+mask set, and DFI_PROTOCOL is set in the same cycle as UNCORRECTABLE. A READ returns it with
+poison (half 1 data not specified) and a MERGE writes the poison pattern. Read data that arrives
+while the expected queue is empty is dropped as a whole line. Its next cycle is taken as its
+half 1 and dropped too, whatever its valid, and the line sets DFI_PROTOCOL once.
 
 4.2 Fabric handshake
 --------------------
@@ -193,7 +196,7 @@ returns half 0 in cycle 7.
 
 The return FIFO holds eight half-lines, counting the half on the fabric port. A line is admitted
 whole or dropped whole. It is admitted when the FIFO holds at most six half-lines in the cycle in
-which its half 0 enters (cycle 5 of the line).
+which its half 0 enters (cycle 5 of the line, 6 with 3 lanes).
 
 The fabric can stall without loss under one rule. Counting from the last cycle in which
 ``fab_<s>_rd_valid`` was low, at most five cycles may have ``fab_<s>_rd_valid`` high and
@@ -212,14 +215,17 @@ without poison.
 A fabric write is accepted when ``fab_<s>_wr_valid`` and ``fab_<s>_wr_ready`` are high at a
 rising edge. It writes one half of a slot, with bit j of ``fab_<s>_wr_be`` enabling byte j of
 that half. A write replaces the data and all 32 enables of that half. ``fab_<s>_wr_ready`` is low
-in a core reset and while the block's one-half holding register is full. With descriptors whose
-DFI write cycles do not collide, it stays high at one write a cycle.
+in a core reset. Otherwise it falls only when two accepted writes of the same half
+(``fab_<s>_wr_half``) both wait for their data macro. At one write a cycle against the buffer
+reads of lines whose DFI write cycles do not collide, it stays high.
 
-The fabric writes both halves of a line, with the enables low for untouched bytes, and the
-scheduler issues the WRITE or MERGE after both were accepted, in a later cycle. A fabric write
-accepted in cycle c is seen by buffer reads in cycle c+3 and later. The first buffer read of a
-WRITE or MERGE comes at least two cycles after its descriptor, so the rule always holds for a
-line written before its descriptor.
+A fabric write accepted in cycle c is not seen by a buffer read in cycle c and is seen by buffer
+reads in cycle c+3 and later. Reads in cycles c+1 and c+2 may see the old or the new content, and
+the enables, which are written first, can be seen up to two cycles before the data. The fabric
+writes both halves of a line, with the enables low for untouched bytes, and the scheduler issues
+the WRITE or MERGE after both were accepted, in a later cycle. The first buffer read of a line
+comes two cycles after its descriptor at the earliest, so a line written before its descriptor
+is always seen whole.
 
 5.2 Written line
 ----------------
@@ -234,14 +240,14 @@ for half 0 in cycle X and for half 1 in cycle X+1. ``dfi_<s>_wrdata`` is not spe
 5.3 DFI write slots
 -------------------
 
-Each line reserves cycles X and X+1 when it is accepted, a WRITE in its descriptor cycle and a
-MERGE in cycle 0 of its read line. If either cycle is already reserved, the new line is discarded
-whole. Nothing of it is driven, its buffer is not read, its slot is not released on
+Each line reserves its DFI write cycles X and X+1, a WRITE when its descriptor is accepted and a
+MERGE when its read line arrives. Only WRITEs can collide, because a MERGE reserves before any
+WRITE that could want the same cycles is accepted. A WRITE that finds either cycle reserved is
+discarded whole. Nothing of it is driven, its buffer is not read, its slot is not released on
 ``sch_<s>_free_*``, COLLISION is set and the slot is stored in COLLISION_SLOT. The line that
-reserved first is driven unchanged. A MERGE reserves ten cycles ahead and a WRITE six, so the
-discarded line is always a WRITE. The scheduler learns of it through COLLISION and reclaims the
-slot. Two WRITEs accepted in consecutive cycles collide, so the scheduler spaces WRITEs at least
-two cycles apart.
+reserved first is driven unchanged. The scheduler learns of the collision through COLLISION and
+reclaims the slot. Two WRITEs accepted in consecutive cycles collide, so the scheduler spaces
+WRITEs at least two cycles apart.
 
 6 Latencies
 ===========
@@ -258,9 +264,6 @@ MERGE half 0, half 1 on DFI             cycle 0 of the line r   X = r+10, r+11
 ``u_wbuf_lo`` and mask read             X                       X-4
 ``u_wbuf_hi`` read                      X                       X-3
 ``sch_<s>_free_valid`` pulse            X                       X-2
-Fabric write visible to buffer reads    acceptance cycle c      c+3 and later
-``sch_<s>_cmd_ready`` after reset       first cycle with
-                                        ``rst_core_n`` high     64 to 70
 ======================================= ======================= ===========================
 
 The READ figures assume ``fab_<s>_rd_ready`` high and an empty return FIFO. The WRITE and MERGE
@@ -274,10 +277,10 @@ figures hold in every build.
 
 Each reset is asserted asynchronously and released through a synchronizer. The clock of its
 domain must run during the reset, and each reset pin must stay low for at least four cycles of its
-clock. Between the fall of ``rst_core_n`` and the start of the synchronized core reset (at most
-three clk_core cycles) the ports work normally, and whatever they accept then is lost with the
-rest of the core state. From then on no port accepts a transfer until the logic behind it is out
-of reset.
+clock. Between the fall of a reset pin and the start of the synchronized reset (at most three
+cycles of its clock) the ports of that domain work normally, and whatever the core ports accept
+then is lost with the rest of the core state. From then on no port accepts a transfer until the
+logic behind it is out of reset.
 
 7.2 Core reset alone
 --------------------
@@ -290,31 +293,31 @@ The ports behave as below.
 =========================== ========================================= ==================================
 Port                        During the core reset                     After the core reset
 =========================== ========================================= ==================================
-``sch_<s>_cmd_ready``       0                                         0 until cycle 64 to 70
+``sch_<s>_cmd_ready``       0                                         0 until cycle 66, 1 in cycle 67
 ``sch_<s>_free_valid``      0                                         normal
 ``dfi_<s>_wrdata_en``       0, even between the halves of a line      normal
-``dfi_<s>_rddata*``         ignored                                   ignored during the blackout
+``dfi_<s>_rddata*``         dropped                                   dropped in cycles 0 to 64
 ``fab_<s>_rd_valid``        0, even between the halves of a line      normal
-``fab_<s>_wr_ready``        0                                         1 by cycle 8
-``reg_*``                   handshake continues, core side waits      pending request served once
+``fab_<s>_wr_ready``        0                                         1 from cycle 5
+``reg_*``                   handshake continues, core side waits      as in section 7.4
 ``reg_irq``                 falls, the status is cleared              follows the status
 =========================== ========================================= ==================================
 
-Cycles after the reset are counted from the first clk_core cycle in which ``rst_core_n`` is sampled
-high, as cycle 0. The blackout lasts until ``sch_<s>_cmd_ready`` first rises. It exists because the
-PHY still returns reads issued before the reset. DFI read data is discarded without any event
-during the reset and in cycles 0 to 63 after it, and the PHY round-trip rule of section 4.1 makes
-sure that every read issued before the reset has arrived by then. ``reg_irq`` falls within three
-clk_reg cycles after the core reset takes effect.
+Cycles after the reset are counted from the first clk_core cycle in which ``rst_core_n`` is
+sampled high, as cycle 0. The blackout after the reset exists because the PHY still returns reads
+issued before it. DFI read data is dropped without any event during the reset and in cycles 0 to
+64 after it, and the PHY round-trip rule of section 4.1 makes sure that every read issued before
+the reset has arrived by then. ``reg_irq`` falls within three clk_reg cycles after the core reset
+takes effect.
 
 7.3 Register reset alone
 ------------------------
 
-While ``rst_reg_n`` is low, ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0. The request
-flip-flop is reset, so no request reaches the core and a write attempted during the reset has no
-effect. Core state, the subchannel ports and all traffic are untouched. After the release,
-``reg_irq`` follows the core status again within eight clk_reg cycles of the first cycle in
-which ``rst_reg_n`` is sampled high. A ``reg_req`` that is high then starts a new access.
+While the synchronized register reset is asserted, ``reg_ack``, ``reg_rdata`` and ``reg_irq``
+are 0. No request reaches the core, so a write attempted during the reset has no effect. Core
+state, the subchannel ports and all traffic are untouched. After the release, ``reg_irq`` follows
+the core status again from cycle 6, where cycle 0 is the first clk_reg cycle in which
+``rst_reg_n`` is sampled high. A ``reg_req`` that is high then starts a new access.
 
 7.4 Reset during a handshake
 ----------------------------
@@ -324,18 +327,21 @@ The outcome of a reset in the middle of each handshake is given below.
 =========================== =========== ==============================================================
 Handshake                   Reset       Outcome
 =========================== =========== ==============================================================
-Register port               core        An access not yet served by the core is served once after
-                                        the reset. An access served but not yet acknowledged on
-                                        ``reg_ack`` is served again after the reset. Either way the
-                                        state is that of one access after the reset, and
-                                        ``reg_rdata`` shows post-reset values. An access already
-                                        acknowledged on ``reg_ack`` is never repeated, and a write
-                                        it made is cleared by the reset.
-Register port               register    ``reg_ack`` falls at once, even with ``reg_req`` high. A
-                                        write that the core had already sampled takes effect, and
-                                        one it had not is lost. Reads have no effect. After the
-                                        release a new access starts only once the core's
-                                        acknowledge has fallen.
+Register port               core        A request that the core had not served when the reset
+                                        came is served once after it. A request whose acknowledge
+                                        reaches ``clk_reg`` just before or during the reset ends
+                                        with ``reg_ack`` as usual, and a write it made is lost to
+                                        the reset. A request whose acknowledge had not reached
+                                        ``clk_reg`` when the reset came can be served once before
+                                        and once after it. Every register is idempotent, so the
+                                        state is then that of one access after the reset. These
+                                        outcomes hold for a clk_reg period below about 28 ns.
+Register port               register    ``reg_ack`` falls with the synchronized reset, even with
+                                        ``reg_req`` high. A request raised as ``rst_reg_n`` falls
+                                        never reaches the core. A request that had already been
+                                        passed to the core is served there, so a write takes
+                                        effect without ``reg_ack``. After the release a new access
+                                        starts only once the core's acknowledge has fallen.
 Command port                core        Descriptors accepted before the reset are lost. Their read
                                         data is discarded in the blackout, no WRITE is driven and no
                                         slot is released, so the scheduler treats every slot as
@@ -363,14 +369,17 @@ The register port uses a four-phase handshake in ``clk_reg``.
 1. The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
    keeps them stable while ``reg_req`` is high.
 2. The block performs the access and raises ``reg_ack``. After a read, ``reg_rdata`` is valid
-   while ``reg_ack`` is high. After a write it is not specified.
+   while ``reg_ack`` is high.
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host raises the next request only after ``reg_ack`` is low.
 
-``reg_ack`` never falls before ``reg_req`` except in a register reset. The access has no fixed
-latency, and with both domains out of reset ``reg_ack`` rises within eight clk_reg cycles of
-``reg_req``. An access is served only while both domains are out of reset. A request pending
-during a core reset is served after it (section 7.4).
+``reg_ack`` never falls before ``reg_req`` except in a register reset. With both domains out of
+reset and clk_reg at 10 ns, ``reg_ack`` is first sampled high at the sixth rising clk_reg edge
+after the edge at which ``reg_req`` is first sampled high. After a write, ``reg_rdata`` holds the
+value of the register from before the write for the subchannel registers at offsets 0x14 and
+above, and from after the write for all other registers. An access is served only while both
+domains are out of reset, and a request pending during a core reset is served after it (section
+7.4).
 
 8.2 Interrupt
 -------------
@@ -443,17 +452,19 @@ Offset     Name              Access   Reset        Fields
 A map entry above 9 selects a zero nibble on reads and drives zero on the lane on writes. A map
 write takes effect for lines that reach the map stage after it, so maps are changed only while
 the subchannel is idle. Bit d of THRESHOLD_HIT is 1 while THRESHOLD is nonzero and DEV_COUNT[d]
-is at least THRESHOLD.
+is at least THRESHOLD. It is registered and follows the counters and THRESHOLD one core cycle
+later.
 
 9.4 Counters and log
 --------------------
 
-Counters count lines, not codewords. A line of class 1 increments DEV_COUNT of its device, and
-when the new value equals a nonzero THRESHOLD the THRESHOLD event is set. With THRESHOLD at
-0xFFFF, each further line on a saturated device sets the event again. A line of class 2 (a lone
+Counters count lines, not codewords. Every decoded line reaches the counters and the log: READ
+lines, MERGE lines and lines dropped by the return FIFO alike. A line of class 1 increments
+DEV_COUNT of its device, and when the new value equals a nonzero THRESHOLD the THRESHOLD event is
+set. With THRESHOLD at 0xFFFF, each further line on a saturated device sets the event again. A
+write of a counter or of THRESHOLD never sets the THRESHOLD event. A line of class 2 (a lone
 half 0 included) increments UNCORR_COUNT and sets UNCORRECTABLE, and a line of class 3
-increments ADDR_ERR_COUNT and sets ADDRESS_ERROR. MERGE lines and lines dropped by the return
-FIFO are counted and logged like any other line.
+increments ADDR_ERR_COUNT and sets ADDRESS_ERROR.
 
 The log captures the first line of class 1, 2 or 3 while its valid bit is 0, and holds it until
 LOG_STATUS is written. The fields of LOG_STATUS are listed below.
@@ -469,8 +480,9 @@ Bits       Field            Content
 24         merge            1 for a MERGE line
 ========== ================ =============================================================
 
-Bits 24:1 and LOG_ADDRESS are read-only and meaningful only while valid is 1. The device field is
-not specified for class 2 and 3, and mask bits 7:4 are not specified for a lone half 0.
+Bits 24:1 and LOG_ADDRESS are read-only. A write to LOG_STATUS clears only valid, so afterwards
+LOG_STATUS still shows the fields of the last logged line with valid 0. For class 2 and 3 the
+device field is 0.
 
 10 Requests that meet
 =====================
@@ -480,28 +492,28 @@ The outcome of requests that meet on one address or resource is given below.
 =============================================== ==============================================================
 Case                                            Outcome
 =============================================== ==============================================================
-Fabric write to slot s accepted in cycle c,     A read in cycle c returns the old content and a read in c+3
-WRITE or MERGE read of s                        or later the new. For reads in c+1 and c+2 the order is free,
-                                                and data and enables may differ in which they show.
+Fabric write to slot s accepted in cycle c,     Old content in cycle c, new content from c+3, either in
+WRITE or MERGE read of s                        between (section 5.1).
 Two fabric writes to one half of a slot         Applied in acceptance order. The later replaces the data and
                                                 the enables of that half.
 Two descriptors naming one slot                 Each reads the slot and each releases it, so two pulses on
                                                 ``sch_<s>_free_*`` carry the same slot. No error is reported.
 MERGE and WRITE on adjacent DFI slots           Both are driven unchanged, and ``dfi_<s>_wrdata_en`` stays
 (X differs by exactly 2)                        high for four cycles.
-Two lines on overlapping DFI slots              The line that reserved first is driven, the later one (always
-(X differs by 1 or is equal)                    a WRITE) is discarded with COLLISION.
-Register write and a counter update             The write wins and the update is lost. Events of the line are
-in one cycle                                    set as usual.
-Write to LOG_STATUS and a capture in one cycle  The write wins, and the log is empty afterwards.
+Two lines on overlapping DFI slots              The line that reserved first is driven, and the later, always
+(X differs by 1 or is equal)                    a WRITE, is discarded with COLLISION (section 5.3).
+Register write and a counter update             The write wins for that counter only, and the increment is
+in one cycle                                    lost. The line's UNCORRECTABLE or ADDRESS_ERROR event is still
+                                                set, and no THRESHOLD event is set.
+Write to LOG_STATUS and a capture in one cycle  The write wins. The new line is not logged, and the log is
+                                                empty afterwards.
 W1C of an IRQ_STATUS bit and an event on it     The bit stays set.
 in one cycle
-THRESHOLD write and an increment in one cycle   The order is free. The event compares with the old or the new
-                                                value.
+THRESHOLD write and an increment in one cycle   The increment is compared with the old THRESHOLD.
 Map write while lines are in flight             Lines in the map stage in the cycle of the write may use the
                                                 old or the new map.
-Descriptor accepted in the cycle of its half 0  The queue is still empty, so the data is discarded with
-                                                DFI_PROTOCOL.
+Descriptor accepted in the cycle of its half 0  The queue is still empty, so the line is dropped with
+                                                DFI_PROTOCOL (section 4.1).
 Push and pop of the expected queue in one cycle Both take place.
 Several overruns or collisions                  OVERRUN_TAG and COLLISION_SLOT keep the latest. The event
                                                 bit is set once.

@@ -26,19 +26,20 @@ Correct Memory Architecture", section "Chipkill Correct". Per-device counters, t
 error log let firmware find a failing device, in the manner of section "Detection and Reporting"
 of the same document.
 
-The number of decode lanes per subchannel is set by the parameter ``DECODE_LANES``. Two builds
-exist.
+The number of decode lanes per subchannel is set by the parameter ``DECODE_LANES`` of
+``buddleia_ecc``, which is 4 by default. The two builds are listed below.
 
 ======= ================================ ============== =======================
 Lanes   Line rate per subchannel         Read latency   Status
 ======= ================================ ============== =======================
-4       one line every 2 cycles          6 cycles       signed-off build
+4       one line every 2 cycles          6 cycles       default build
 3       one line every 3 cycles          7 cycles       variant, DDR5-5600
 ======= ================================ ============== =======================
 
-The 3-lane variant carries 45.3 GB/s for the channel, enough for DDR5-5600. It is built and run
-through the functional testbench runs with read lines spaced three cycles apart. The throughput
-figures bind the 4-lane build only. Write and MERGE latencies are the same in both builds.
+The 3-lane build returns 45,341 MB/s for the channel in the workload run, enough for DDR5-5600
+(44,800 MB/s). It passes the same testbench runs with read lines spaced three cycles apart. The
+throughput figures bind the 4-lane build only. Write and MERGE latencies are the same in both
+builds. The 3-lane build is no smaller (section 10), so the default stays at 4.
 
 The ports, handshakes, latencies at the ports and the register map are given in the interface
 specification (``doc/interface.rst``).
@@ -132,8 +133,9 @@ j     j+0               j+1               j+2               j+3
 
 The two bits of a column lie in bytes j mod 8 and (j + 1 + j div 8) mod 8, which differ because
 1 + j div 8 is 1 to 4. Every single-bit address change therefore alters exactly two address
-symbols, one in the low nibble and one in the high nibble. The matrix has full column rank, so
-any address change alters at least one address symbol.
+symbols, one in the low nibble and one in the high nibble. No two columns share a bit, so every
+hash bit is one address bit and the hash is wiring only, with each address bit driving exactly
+two hash bits. Any address change alters at least one address symbol.
 
 2.5 Classification
 ------------------
@@ -258,22 +260,22 @@ stages of the 4-lane build are given below.
 ====== ================================================ ===================================
 Cycle  Half 0 (codewords 0 to 3)                        Half 1 (codewords 4 to 7)
 ====== ================================================ ===================================
-0      DFI input register, head of the queue popped
-1      nibble map, address hash of the head registered  DFI input register
+0      DFI input register
+1      nibble map, head of the queue popped             DFI input register
 2      syndromes                                        nibble map
 3      locate                                           syndromes
 4      correct and classify                             locate
-5      held, written into the return FIFO               correct and classify, line class
+5      written into the return FIFO                     correct and classify, line class
 6      on ``fab_<s>_rd_*`` with ``rd_valid``            written into the return FIFO
 7                                                       on ``fab_<s>_rd_*`` with ``rd_last``
 ====== ================================================ ===================================
 
-Half 0 is held until the whole line is classified, because a misdirected access can show in the
-address symbol of any codeword and the poison flag travels with both halves. The requirement
-allows 7 cycles, so the 4-lane build has one cycle in hand for a stage that timing may need.
-With 3 lanes the decode of a line takes three cycles, the read latency is exactly 7 and no stage
-can be added. MERGE lines pass through the same stages, are counted and logged like READ lines,
-and never enter the return FIFO.
+Half 0 enters the return FIFO only in cycle 5, when the whole line is classified, because a
+misdirected access can show in the address symbol of any codeword and the poison flag travels
+with both halves. The requirement allows 7 cycles, so the 4-lane build has one cycle in hand for
+a stage that timing may need. With 3 lanes the decode of a line takes three cycles, the read
+latency is exactly 7 and no stage can be added. MERGE lines pass through the same stages, are
+counted and logged like READ lines, and never enter the return FIFO.
 
 4.2 Return FIFO
 ---------------
@@ -307,11 +309,12 @@ X+1    t+7      r+11                                                  on ``dfi_<
 ====== ======== ======== ============================================ ============================
 
 The merge takes each byte from the buffer where its enable is set. Other bytes come from the
-corrected read line for a MERGE and are 0x00 for a WRITE. A MERGE holds its corrected read
-halves from cycles 4 and 5 of the read line until the merge, and the registers after the merge
-stage pad its latency to exactly 10 in every build. A stage added to the MERGE path for timing
-takes one of these padding registers. A MERGE whose read line is poisoned (class 2 or 3, or a
-lone half 0) is written with the poison pattern. A WRITE is never poisoned.
+corrected read line for a MERGE and are 0x00 for a WRITE. The buffer read is fixed at X-4 for
+both operations, so the padding of the MERGE sits before the merge stage. The corrected read
+halves of a MERGE pass through a delay line of 256-bit registers, two stages with 4 lanes and one
+with 3, and reach the merge in X-3 and X-2. This makes the MERGE latency exactly 10 in every
+build. A MERGE whose read line is poisoned (class 2 or 3, or a lone half 0) is written with the
+poison pattern. A WRITE is never poisoned.
 
 4.4 Buffer reads, slot release and DFI slots
 --------------------------------------------
@@ -322,10 +325,11 @@ released with a one-cycle pulse on ``sch_<s>_free_valid`` in X-2, the cycle afte
 buffer read. The block keeps no slot ownership, so two descriptors that name one slot each read
 it and each release it.
 
-Each line reserves its DFI write cycles X and X+1 when it is accepted, a WRITE at X-6 and a MERGE
-at X-10. If either cycle is already reserved, the new line is discarded whole and COLLISION is
-reported. Because a MERGE reserves four cycles earlier than a WRITE, the discarded line is always
-a WRITE. Lines whose write cycles do not overlap never meet on a macro, so the buffer needs no
+Each line reserves its DFI write cycles X and X+1 ahead of time, a WRITE in the cycle after its
+descriptor and a MERGE in the cycle after half 0 of its read line. Only a WRITE checks the
+reservations, because a MERGE reserves before any WRITE that could want the same cycles is
+accepted. A WRITE that finds either cycle taken is discarded (interface specification, section
+5.3). Lines whose write cycles do not overlap never meet on a macro, so the buffer needs no
 arbitration between buffer reads.
 
 5 Memories
@@ -345,9 +349,10 @@ Instance             Macro                 Size (um)         Content of a slot
 A fabric write of half h writes 256 bits into one data macro and the 32 enable bits
 [32h+31:32h] through the register file's bit mask. The fabric inputs are registered first. A
 buffer read has priority over a fabric write to the same data macro, and a one-half holding
-register takes a fabric write whose macro is busy. At full rate each data macro then sees one
-read and one write every two cycles, and ``fab_<s>_wr_ready`` falls only while the holding
-register is full. The macros are not cleared by reset.
+register takes a fabric write whose macro is busy. The holding register can drain and load in
+one cycle, so at full rate each data macro sees one read and one write every two cycles. The
+register file has a write port of its own and takes the enables straight from the input register,
+so the enables of a half can land before its data. The macros are not cleared by reset.
 
 Both macros have a read clock-to-output of 218 ps in their Liberty views. The views are
 typical-only (0.7 V, 25 C), so their arcs carry a 10% derate (240 ps), which leaves about 650 ps
@@ -406,11 +411,8 @@ After it ``fab_<s>_wr_ready`` rises as soon as the synchronized reset ends, whil
 ``sch_<s>_cmd_ready`` stays low through the blackout (section 6.5). The cycle counts are given
 in the interface specification.
 
-The register domain is not reset. ``reg_irq`` falls once the cleared status reaches it. A
-register request that the core had not served is served once after the core reset ends. A
-request that the core had served but whose acknowledge had not yet reached ``clk_reg`` is
-served again after the reset. Every register is idempotent (no read side effects, and a write
-stores its value), so the state is then the same as after one access following the reset.
+The register domain is not reset, and ``reg_irq`` falls once the cleared status reaches it. The
+outcome for a register access in progress is given in the interface specification, section 7.4.
 
 6.4 Register reset
 ------------------
@@ -426,26 +428,34 @@ status again once the synchronizer has refilled.
 
 After a core reset the PHY still returns data for reads issued before it. Matched to the
 emptied expected queue, or to new descriptors, that data would be returned under new tags. The
-block therefore keeps ``sch_<s>_cmd_ready`` low and ignores DFI read data for 64 cycles after the
-synchronized core reset is released. This only works if the PHY returns the first beat of every
-read within 64 core cycles of its descriptor, which is an integration rule of the block.
+block therefore keeps ``sch_<s>_cmd_ready`` low and drops DFI read data for a blackout of 62
+cycles after the synchronized core reset ends. The cycles at the ports are given in the
+interface specification, section 7.2. This only works if the PHY returns the first beat of
+every read within 64 core cycles of its descriptor, which is an integration rule of the block.
 
 6.6 Register port crossing
 --------------------------
 
 ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are registered in ``clk_reg`` under
-the register reset. The ``clk_reg`` side of ``ecc_reg_cdc`` raises a request, which ``ecc_sync``
-carries into ``clk_core``. The core then samples the address and data as qualified data,
-performs the access through ``ecc_regs`` and raises its acknowledge, holding it until the
-request falls. The acknowledge returns through ``ecc_sync``. The ``clk_reg`` side captures the
-read data, raises ``reg_ack`` and withdraws its request at the same edge. It holds ``reg_ack``
-until ``reg_req`` is sampled low, and starts a new request to the core only after the
-synchronized core acknowledge is low.
+the register reset. The ``clk_reg`` side of ``ecc_reg_cdc`` raises its request to the core only
+after two successive samples of ``reg_req`` high. The register reset reaches this logic two
+``clk_reg`` edges after ``rst_reg_n`` falls, and the second sample keeps a request made in that
+time from leaving. ``ecc_sync`` carries the request into ``clk_core``. The core then samples the
+address and data as qualified data, performs the access through ``ecc_regs`` and raises its
+acknowledge, holding it until the request falls. The error logs register their read data,
+because subchannel B lies across the macro columns from the register block, and ``ecc_regs``
+samples it one core cycle after the access. The acknowledge returns through ``ecc_sync``. The
+``clk_reg`` side captures the read data, raises ``reg_ack`` and withdraws its request at the same
+edge. It holds ``reg_ack`` until ``reg_req`` is sampled low, and starts a new request to the core
+only after the synchronized core acknowledge is low.
 
 The request is withdrawn when the acknowledge is captured, not when ``reg_req`` falls, so that a
-core reset after the acknowledge can never make the core serve the access again. All
-configuration and status registers are in ``clk_core``. ``reg_irq`` is the OR of the enabled
-status bits, registered in ``clk_core`` and synchronized into ``clk_reg``.
+core reset after the acknowledge does not make the core serve the access again. An acknowledge
+cut short by a core reset can still reach ``clk_reg`` up to two ``clk_reg`` periods later and
+withdraw the request then. The core therefore starts no access for 63 cycles after its
+synchronized reset ends. All configuration and status registers are in ``clk_core``.
+``reg_irq`` is the OR of the enabled status bits, registered in ``clk_core`` and synchronized
+into ``clk_reg``.
 
 7 Modes, scan and clock gating
 ==============================
@@ -474,27 +484,30 @@ load under an enable, such as queue entries, FIFO entries, held line data and co
 8.1 Outline
 -----------
 
-The outline is a rectangle 1.3 times as wide as tall, sized for 48% starting utilization.
-Utilization is the synthesized standard-cell area, scan flip-flops included, plus the macro
-area, over the core area. The figures below are plan estimates, which the first synthesis
-replaces. The outline is frozen at RTL freeze from the synthesized area.
+The outline is a rectangle 1.3 times as wide as tall, sized for 48% utilization. Utilization is
+the synthesized standard-cell area, with every flip-flop counted as a scan flip-flop, plus the
+macro area, over the core area. The outline was frozen from the first synthesis and is derived
+below.
 
-================================= ================================ ==============
-Quantity                          Derivation                       Value
-================================= ================================ ==============
-Macro area                        4 x 33.25 x 46.8 + 2 x 8.36 x 28  6,693 um2
-Standard-cell area                about 52,000 cells (section 10)  9,500 um2
-Core area at 48%                  (6,693 + 9,500) / 0.48           33,700 um2
-Core height                       sqrt(33,700 / 1.3)               161 um
-Core width                        1.3 x 161                        209 um
-Macro column height               2 x 46.8 + 28.0                  121.6 um
-Space above the south band        161 - 25                         136 um
-Left above the column             136 - 121.6                      14.5 um
-Logic width beside the columns    (209 - 2 x 33.25) / 2            71 um per half
-================================= ================================ ==============
+================================= ==================================== =================
+Quantity                          Derivation                           Value
+================================= ==================================== =================
+Macro area                        4 x 33.25 x 46.8 + 2 x 8.36 x 28     6,693 um2
+Standard-cell area                first synthesis                      9,488 um2
+Core area at 48%                  (6,693 + 9,488) / 0.48               33,710 um2
+Core height                       sqrt(33,710 / 1.3), 596 rows         160.920 um
+Core width                        1.3 x 160.920                        209.196 um
+Die                               core + 2.16 um on each side          213.516 x 165.240 um
+Utilization                       (6,693 + 9,488) / 33,664             48.07%
+Macro column height               2 x 46.8 + 28.0                      121.6 um
+Space above the south band        160.9 - 25                           135.9 um
+Left above the column             135.9 - 121.6                        14.3 um
+Logic width beside the columns    (209.2 - 2 x 33.25) / 2              71.3 um per half
+================================= ==================================== =================
 
-The macros take 20% of the core, so the standard cells fill about 35% of the rest. The 14.5 um
-above the macro columns hold the halos and the north band where it passes over the center.
+The floorplan of run r03 measures 48.15% after the scan swap. The macros take 20% of the core,
+so the standard cells fill about 35% of the rest. The 14.3 um above the macro columns hold the
+halos and the north band where it passes over the center.
 
 8.2 Placement
 -------------
@@ -569,61 +582,86 @@ fakeregfile_64x64     2        1.5 mW     3 mW
 The 19 mW of the macros, about 30 mA at 0.63 V, is drawn in the center columns. Standard-cell
 power comes from the activity of the workload run.
 
-10 Size budget
-==============
+10 Size
+=======
 
-The stated size is about 52,000 placed cells plus the six macros. The first estimate of
-synthesized cells by unit, for both subchannels, is below.
+The stated size is about 52,000 placed cells plus the six macros. It rested on an estimate of
+34,000 synthesized cells and 30 to 40% growth in placement. The first synthesis of the block is
+summarized below.
 
-======================================== ========== ============
-Unit                                     Cells      Flip-flops
-======================================== ========== ============
-Nibble maps, both directions             8,000      2,600
-Decode lanes (8)                         8,000      2,200
-Encode lanes and merge                   4,500      1,700
-Return FIFO and line classification      4,500      2,300
-Expected queues                          5,000      3,000
-Counters, logs, register block           4,000      1,800
-Total                                    34,000     13,600
-======================================== ========== ============
+=================================== ============
+Kind                                Cells
+=================================== ============
+Flip-flops                          16,315
+Clock gates                         134
+Logic, buffers and inverters        32,257
+Tie cells                           33
+Macros                              6
+Total                               48,745
+=================================== ============
 
-Placement repair, hold buffers and the clock tree are expected to add 30 to 40%, which gives
-44,000 to 48,000 placed cells, 8 to 15% under the stated size. The decode lanes move the size
-most, and the 3-lane variant saves about 2,000 cells. A return FIFO sized for the full round trip
-was not adopted (section 4.2). The first synthesis replaces this estimate.
+After placement the block holds 59,724 cells (run r03, tap cells and the six macros included),
+which is about 15% over the stated size. Run r03 places a netlist of 48,413 cells, which differs
+from the first only in the registered read data of the error logs, and floorplan and placement
+add 11,311 cells to it (23%), 2,752 of them tap and end cap cells. The gap therefore lies in
+synthesis. The cells of one subchannel, synthesized alone in both builds, are listed below.
+
+=================================================== ============ ============
+Unit                                                4 lanes      3 lanes
+=================================================== ============ ============
+Nibble maps, read and write                         4,156        4,179
+Decode lanes and line classification                3,591        2,788
+Expected queue                                      2,828        2,820
+Return FIFO                                         4,115        3,954
+Write buffer, write schedule, merge, encode lanes   4,125        4,155
+Error counters and log                              1,938        1,948
+Pipeline registers and MERGE delay line             3,869        4,732
+Clock gates and macros                              67           67
+Total                                               24,689       24,643
+=================================================== ============ ============
+
+Three parts make up most of the gap. Each nibble map is a crossbar of 320 ten-to-one nibble
+selects (about 2,080 cells), and the two maps of a subchannel are its largest unit. The return
+FIFO keeps eight half-lines of 266 bits in flip-flops, about twice the size estimated for it.
+With 4 lanes the MERGE delay line holds two corrected half-lines in front of the merge stage,
+512 flip-flops a subchannel. The 3-lane build drops one decode lane but needs registers to assemble codewords
+over three cycles, so it is no smaller, and ``DECODE_LANES`` stays 4.
 
 11 Verification
 ===============
 
 A Python reference model of the code, the maps and the classification comes before the RTL. The
 self-checking testbench is written from this specification and the interface specification, not
-from the RTL. The planned runs are listed below.
+from the RTL. The runs are listed below, and all of them pass on the RTL in both builds.
 
 ============= ===================================================================================
 Run           What it checks
 ============= ===================================================================================
 model tests   encode and decode over every device and error value, poison, hash, line rule
 workload      full-rate reads and writes on both subchannels, throughput and latency figures
-errors        device errors, failed devices, misdirected reads, poison, counters and log
+errors        device errors, failed devices, misdirected reads, poison, lone and unexpected read
+              data, counters and log
 merges        MERGE latency on every line, MERGE and WRITE on adjacent and colliding slots
 stalls        fabric stalls inside the stall rule (no loss) and beyond it (overrun)
 resets        each reset alone in mid-traffic, access in the first cycle after each reset
 registers     every register, access types, reset values, register writes against updates
+vectors       encode, decode and merge vectors of the reference model through the block
+mixed         random traffic of every op with fabric stalls inside the rule, two seeds
 ============= ===================================================================================
 
 The workload run prints the figures below, which the sign-off limits bind. The throughput
 figures count payload bytes (64 a line) for both subchannels over a steady-state window of whole
 lines of at least 10,000 cycles.
 
-================================== =================================================== =================
-Figure line                        Meaning                                             Limit
-================================== =================================================== =================
-``FIGURE read_mbps N``             bytes returned to the fabric per microsecond        at least 68,000
-``FIGURE write_mbps N``            bytes sent on DFI write data per microsecond        at least 68,000
-``FIGURE read_latency_cycles N``   largest count from first DFI beat to first return   at most 7
-``FIGURE merge_latency_cycles N``  largest count from first read beat to first write   10
-================================== =================================================== =================
+================================== =========================================== ================ =========
+Figure line                        Meaning                                     Limit            Result
+================================== =========================================== ================ =========
+``FIGURE read_mbps N``             bytes returned to the fabric per us         at least 68,000  68,012
+``FIGURE write_mbps N``            bytes sent on DFI write data per us         at least 68,000  68,012
+``FIGURE read_latency_cycles N``   largest count, first DFI beat to return     at most 7        6
+``FIGURE merge_latency_cycles N``  largest count, first read beat to write      10               10
+================================== =========================================== ================ =========
 
-The 3-lane variant runs the functional runs at DDR5-5600 command spacing. The project's own
-scripts add a scan shift simulation through every chain and a four-state simulation in which no
-control output is unknown after reset.
+The 3-lane build gives 45,341, 68,012, 7 and 10. A scan shift simulation through every chain and
+a four-state simulation of the netlist, in which no control output may be unknown after reset,
+are planned.
