@@ -13,9 +13,9 @@ Buddleia-ECC interface specification
 or ``b``. Every subchannel port is synchronous to ``clk_core``, and the register port to
 ``clk_reg``. Every output comes straight from a flip-flop, except ``scan_out``. A transfer on a
 valid and ready pair takes place at each rising clock edge at which both are high. No ready
-output depends on the matching valid input. Payload outputs are not specified while their valid
-or enable is low. The symbol layout, the code and the classes are defined in the specification
-(``doc/specification.rst``, section 2).
+output depends combinationally on the matching valid input. Payload outputs are not specified while their valid
+or enable is low. The symbol layout, the code and the classes are defined in section 2 of the
+Buddleia-ECC specification.
 
 The external delay of each interface and the time it leaves inside the block are listed below.
 Inputs are driven by a BUFx4_ASAP7_75t_L and outputs drive 5 fF.

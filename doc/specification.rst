@@ -42,7 +42,7 @@ throughput figures bind the 4-lane build only. Write and MERGE latencies are the
 builds. The 3-lane build is no smaller (section 10), so the default stays at 4.
 
 The ports, handshakes, latencies at the ports and the register map are given in the interface
-specification (``doc/interface.rst``).
+specification.
 
 2 Code
 ======
