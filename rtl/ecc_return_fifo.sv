@@ -120,7 +120,16 @@ module ecc_return_fifo #(
     assign store[i] = value;
   end
 
-  assign store_head = store[read_pointer];
+  // Read select over the stored entries. The pointer never passes the last
+  // entry, and the select gives zero there rather than an unknown.
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE; i++) begin
+      if (read_pointer == PW'(i)) begin
+        store_head = store[i];
+      end
+    end
+  end
 
   // ==========================================================================
   // Output register
