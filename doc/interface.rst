@@ -216,8 +216,9 @@ A fabric write is accepted when ``fab_<s>_wr_valid`` and ``fab_<s>_wr_ready`` ar
 rising edge. It writes one half of a slot, with bit j of ``fab_<s>_wr_be`` enabling byte j of
 that half. A write replaces the data and all 32 enables of that half. ``fab_<s>_wr_ready`` is low
 in a core reset. Otherwise it falls only when two accepted writes of the same half
-(``fab_<s>_wr_half``) both wait for their data macro. At one write a cycle against the buffer
-reads of lines whose DFI write cycles do not collide, it stays high.
+(``fab_<s>_wr_half``) both wait for their data macro. At one write a cycle, with the halves
+alternating, against the buffer reads of lines whose DFI write cycles do not collide, it stays
+high. Two writes of one half in consecutive cycles can make it fall for a cycle.
 
 A fabric write accepted in cycle c is not seen by a buffer read in cycle c and is seen by buffer
 reads in cycle c+3 and later. Reads in cycles c+1 and c+2 may see the old or the new content, and

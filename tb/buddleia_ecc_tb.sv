@@ -159,11 +159,16 @@ module buddleia_ecc_tb;
   bit  core_reset_low;
   int  core_reset_start;
   int  core_release;
+  int  reset_acts;
+  int  cmd_ready_due;
+  int  wr_ready_due;
   bit  blackout [2];
 
   bit  reg_judge;
   int  reg_low_cycles;
   bit  reg_ack_previous;
+  int  reg_request_cycle;
+  int  reg_ack_cycle;
 
   int          register_kinds     [$];
   logic [11:0] register_addresses [$];
@@ -233,6 +238,11 @@ module buddleia_ecc_tb;
   int       last_write_op    [2];
   int       last_write_cycle [2];
   int       wr_ready_drops;
+  bit       paired_halves;
+  int       half_accept        [2][2];
+  int       half_accept_before [2][2];
+  int       last_accept        [2];
+  bit       last_accept_half   [2];
 
   // run statistics
   int       count_halves;
@@ -260,7 +270,6 @@ module buddleia_ecc_tb;
   logic [7:0]  model_log_mask      [2];
   logic [7:0]  model_log_tag       [2];
   bit          model_log_merge     [2];
-  bit          model_log_lone      [2];
   logic [31:0] model_log_address   [2];
   int          model_overrun_tags  [2][$];
   logic [5:0]  model_collision_slot [2];
@@ -403,7 +412,6 @@ module buddleia_ecc_tb;
       model_log_mask[s]       = '0;
       model_log_tag[s]        = '0;
       model_log_merge[s]      = 0;
-      model_log_lone[s]       = 0;
       model_log_address[s]    = '0;
       model_collision_slot[s] = '0;
       model_overrun_tags[s].delete();
@@ -520,8 +528,6 @@ module buddleia_ecc_tb;
           mask = 32'h01FF_FFFF;
           if (model_log_class[s] != CLASS_CORRECTED)
             mask[6:3] = 4'h0;
-          if (model_log_lone[s])
-            mask[15:8] = 8'h00;
         end
       end
       8'h24: begin
@@ -621,7 +627,6 @@ module buddleia_ecc_tb;
       model_log_mask[s]    = line.result.mask;
       model_log_tag[s]     = line.command.tag;
       model_log_merge[s]   = (line.command.op == OP_MERGE);
-      model_log_lone[s]    = line.command.lone;
       model_log_address[s] = line.command.address;
     end
   endfunction
@@ -660,6 +665,7 @@ module buddleia_ecc_tb;
     if (lines[id].command.lone) begin
       result.line_class = CLASS_UNCORRECTABLE;
       result.device     = '0;
+      result.mask[7:4]  = 4'hF;
     end
     if (lines[id].command.expect_poison && result.line_class < CLASS_UNCORRECTABLE)
       fail($sformatf("reference decoder returns class %0d for a failed device with a misdirected read (tag %0d)",
@@ -853,12 +859,13 @@ module buddleia_ecc_tb;
     if (blackout[s]) begin
       if (sch_cmd_ready[s] === 1'b1) begin
         blackout[s] = 0;
-        if (c - core_release < 64 || c - core_release > 70)
-          fail($sformatf("sch_%s_cmd_ready rose %0d cycles after the core reset release (64 to 70)",
-                         (s == 0) ? "a" : "b", c - core_release));
-      end else if (c - core_release > 70) begin
+        if (c - core_release != cmd_ready_due)
+          fail($sformatf("sch_%s_cmd_ready rose in cycle %0d after the core reset release, expected %0d",
+                         (s == 0) ? "a" : "b", c - core_release, cmd_ready_due));
+      end else if (c - core_release > cmd_ready_due) begin
         blackout[s] = 0;
-        fail($sformatf("sch_%s_cmd_ready still low 70 cycles after the core reset release", (s == 0) ? "a" : "b"));
+        fail($sformatf("sch_%s_cmd_ready still low in cycle %0d after the core reset release", (s == 0) ? "a" : "b",
+                       c - core_release));
       end
       return;
     end
@@ -1113,8 +1120,18 @@ module buddleia_ecc_tb;
       buffer_store(s, item, c);
       fabric_done[item.id] = c;
       void'(fabric_queue[s].pop_front());
-    end else if (core_judge && !core_reset_low && c > core_release + 8)
-      wr_ready_drops++;
+      half_accept_before[s][item.half] = half_accept[s][item.half];
+      half_accept[s][item.half]        = c;
+      last_accept[s]                   = c;
+      last_accept_half[s]              = item.half;
+    end else if (core_judge && !core_reset_low && c > core_release + 8) begin
+      // With two writes of one half in a row, the later can wait in the input register
+      // while the earlier waits in the holding register, and only then may ready fall.
+      if (!paired_halves)
+        wr_ready_drops++;
+      else if (last_accept[s] != c - 1 || half_accept_before[s][last_accept_half[s]] < c - 4)
+        fail($sformatf("fab_%s_wr_ready low with no two writes of one half waiting", (s == 0) ? "a" : "b"));
+    end
   endfunction
 
   // The PHY returns lines in order, one every read_spacing cycles at most.
@@ -1232,8 +1249,8 @@ module buddleia_ecc_tb;
   function automatic void subchannel_cycle(input int s, input int c);
     bit quiet;
     bit grace;
-    quiet = core_reset_low && (c - core_reset_start >= 6);
-    grace = core_reset_low && (c - core_reset_start < 6);
+    quiet = core_reset_low && (c - core_reset_start >= reset_acts);
+    grace = core_reset_low && (c - core_reset_start < reset_acts);
     decide_ready(s, c);
     if (fab_rd_valid[s] !== 1'b1)
       idle_since[s] = (idle_since[s] < 0) ? c : idle_since[s];
@@ -1255,6 +1272,9 @@ module buddleia_ecc_tb;
                          subchannel_name(s), sch_cmd_ready[s], fab_rd_valid[s], fab_wr_ready[s], dfi_wrdata_en[s],
                          sch_free_valid[s]));
       end else if (!grace) begin
+        if (c - core_release <= wr_ready_due && fab_wr_ready[s] !== 1'(c - core_release == wr_ready_due))
+          fail($sformatf("fab_%s_wr_ready %b in cycle %0d after the core reset release, rising in cycle %0d expected",
+                         (s == 0) ? "a" : "b", fab_wr_ready[s], c - core_release, wr_ready_due));
         check_dfi_write(s, c);
         check_free(s, c);
         if (!tolerant[s])
@@ -1277,12 +1297,16 @@ module buddleia_ecc_tb;
         if (!core_reset_low) begin
           core_reset_low   = 1;
           core_reset_start = cycle;
+          reset_acts       = (scan_mode === 1'b1) ? 1 : 6;
         end
-        if (cycle - core_reset_start >= 6)
+        if (cycle - core_reset_start >= reset_acts)
           core_judge = 1;
       end else if (core_reset_low) begin
+        // scan_mode bypasses the four stages of the reset synchronizer.
         core_reset_low = 0;
         core_release   = cycle;
+        cmd_ready_due  = (scan_mode === 1'b1) ? 63 : 67;
+        wr_ready_due   = (scan_mode === 1'b1) ? 1 : 5;
         blackout[0]    = 1;
         blackout[1]    = 1;
       end
@@ -1352,6 +1376,13 @@ module buddleia_ecc_tb;
     end
     reg_ack_previous = (reg_ack === 1'b1);
   end
+
+  // Core cycles of the last request and acknowledge
+  always @(posedge reg_req)
+    reg_request_cycle = cycle;
+
+  always @(posedge reg_ack)
+    reg_ack_cycle = cycle;
 
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                                  output logic [31:0] rdata);
@@ -1808,11 +1839,12 @@ module buddleia_ecc_tb;
   // --------------------------------------------------------------------------
   // errors: corrected, misdirected, uncorrectable, poisoned and failed lines
   // --------------------------------------------------------------------------
-  function automatic void inject_unexpected(input int s, input int arrival);
+  function automatic void inject_unexpected(input int s, input int arrival, input bit lone);
     command_t command;
     line_t    line;
     command            = new_command(s, OP_READ, random32());
     command.unexpected = 1;
+    command.lone       = lone;
     line               = new_line(command, arrival - phy_latency);
     line.arrival_cycle = arrival;
     lines[command.id]  = line;
@@ -1828,6 +1860,8 @@ module buddleia_ecc_tb;
   endfunction
 
   task automatic test_errors();
+    logic [11:0] base;
+    int          device;
     logic [31:0] address;
     logic [31:0] poisoned [2][$];
     logic [31:0] clean    [2][$];
@@ -1919,22 +1953,43 @@ module buddleia_ecc_tb;
     wait_idle();
     check_logs();
 
-    phase("lone half and read data with no descriptor");
+    // Each case runs on one subchannel with the status cleared, so that every
+    // DFI_PROTOCOL and UNCORRECTABLE bit is seen to come from its own line.
+    phase("lone half 0 and read data with no descriptor, each subchannel alone");
     for (int s = 0; s < 2; s++) begin
+      register_write(12'h004, 32'h0000_3F3F);
       void'(queue_read(s, random32(), '0));
       command      = new_command(s, OP_READ, random32());
       command.lone = 1;
       enqueue(s, command);
       void'(queue_read(s, random32(), '0));
+      wait_idle();
+      check_register(12'h004);
+      check_register((s == 0) ? 12'h118 : 12'h218);
+      check_logs();
     end
-    wait_idle();
-    check_logs();
+    // A corrected line goes ahead of the dropped one, so that a line made of the
+    // dropped data would count its device again.
     for (int s = 0; s < 2; s++)
-      inject_unexpected(s, cycle + 4 + 3 * s);
-    wait_idle();
-    for (int s = 0; s < 2; s++)
-      void'(queue_read(s, random32(), '0));
-    wait_idle();
+      for (int lone = 0; lone < 2; lone++) begin
+        base   = (s == 0) ? 12'h100 : 12'h200;
+        device = 3 + 4 * lone;
+        void'(queue_read(s, random32(), lane_error(random_below(8), device, random_nonzero())));
+        wait_idle();
+        register_write(12'h004, 32'h0000_3F3F);
+        inject_unexpected(s, cycle + 4, 1'(lone));
+        wait_idle();
+        check_register(12'h004);
+        check_register(base + 12'h018);
+        check_register(base + 12'h01C);
+        check_register(base + 12'h020);
+        check_register(base + 12'h040 + 12'(4 * device));
+        void'(queue_read(s, random32(), '0));
+        void'(queue_read(1 - s, random32(), '0));
+        wait_idle();
+        check_register(12'h004);
+        clear_logs();
+      end
 
     phase("reserved op");
     for (int s = 0; s < 2; s++)
@@ -1955,7 +2010,8 @@ module buddleia_ecc_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // merges: byte enables, adjacent DFI slots, collisions, slots used twice
+  // merges: byte enables, adjacent DFI slots, collisions, slots used twice,
+  // fabric writes through the holding register
   // --------------------------------------------------------------------------
   task automatic test_merges();
     logic [31:0]  addresses [2][$];
@@ -1965,7 +2021,16 @@ module buddleia_ecc_tb;
     command_t     first;
     command_t     second;
     command_t     third;
+    command_t     stream [2][$];
     fabric_t      item;
+    int           lag;
+    int           first_half;
+    int           group;
+    int           half;
+    logic [5:0]   batch_slot      [24];
+    logic [511:0] batch_data      [24];
+    logic [63:0]  batch_enable    [24];
+    int           batch_last_half [24];
     start_run();
     register_write(12'h008, 32'h0000_3F3F);
 
@@ -2089,6 +2154,72 @@ module buddleia_ecc_tb;
       enqueue(s, second);
     end
     wait_idle();
+
+    // A stream of WRITEs reads u_wbuf_lo and u_wbuf_hi in alternate cycles, and fabric
+    // writes for the next lines run beside it at one a cycle. Two lags put each half
+    // into the cycles of its own macro's reads in one of them, where it waits in the
+    // holding register. Halves alternate or come in pairs of one half, which leaves a
+    // held half waiting while the other macro is idle. Either half goes first, so that
+    // a held half written into the wrong macro is not covered by a later write.
+    for (int pass = 0; pass < 8; pass++) begin
+      lag           = 1 + pass % 2;
+      first_half    = (pass / 2) % 2;
+      group         = 1 + pass / 4;
+      paired_halves = (group == 2);
+      phase($sformatf("fabric writes %0d of a half at a time, half %0d first, %0d cycles after full-rate WRITEs",
+                      group, first_half, lag));
+      for (int s = 0; s < 2; s++) begin
+        addresses[s].delete();
+        stream[s].delete();
+        for (int i = 0; i < 24; i++) begin
+          addresses[s].push_back(random32());
+          first              = new_command(s, OP_WRITE, addresses[s][i]);
+          first.slot         = allocate_slot(s);
+          first.after_fabric = queue_fabric_line(s, first.slot, random512(), (i % 4 == 0) ? random_enables() : '1);
+          slot_last_command[s][first.slot] = first.id;
+          stream[s].push_back(first);
+        end
+      end
+      wait_idle();
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < 24; i++) begin
+          enqueue(s, stream[s][i]);
+          batch_slot[i]   = allocate_slot(s);
+          batch_data[i]   = random512();
+          batch_enable[i] = (i % 4 == 1) ? random_enables() : '1;
+        end
+        for (int i = 0; i < 24; i += group)
+          for (int order = 0; order < 2; order++)
+            for (int m = 0; m < group; m++) begin
+              half               = order ^ first_half;
+              item.id            = next_id;
+              item.slot          = batch_slot[i + m];
+              item.half          = 1'(half);
+              item.data          = batch_data[i + m][256 * half +: 256];
+              item.enable        = batch_enable[i + m][32 * half +: 32];
+              item.after_command = slot_last_command[s][item.slot];
+              item.relative_to   = stream[s][i].id;
+              item.offset        = lag + order * group + m;
+              next_id++;
+              fabric_queue[s].push_back(item);
+              batch_last_half[i + m] = item.id;
+            end
+        for (int i = 0; i < 24; i++) begin
+          addresses[s].push_back(random32());
+          second              = new_command(s, OP_WRITE, addresses[s][24 + i]);
+          second.slot         = batch_slot[i];
+          second.after_fabric = batch_last_half[i];
+          slot_last_command[s][second.slot] = second.id;
+          enqueue(s, second);
+        end
+      end
+      wait_idle();
+      for (int s = 0; s < 2; s++)
+        for (int i = 0; i < addresses[s].size(); i++)
+          void'(queue_read(s, addresses[s][i], '0));
+      wait_idle();
+    end
+    paired_halves = 0;
     check_all_registers();
     check_irq();
   endtask
@@ -2199,7 +2330,8 @@ module buddleia_ecc_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // resets: each reset alone, in traffic and around register accesses
+  // resets: each reset alone, in traffic and around register accesses, then
+  // both in scan_mode
   // --------------------------------------------------------------------------
   function automatic void queue_first_access();
     for (int s = 0; s < 2; s++) begin
@@ -2223,6 +2355,13 @@ module buddleia_ecc_tb;
       register_write(base + 12'h00C, {24'b0, wr_map[39:32]});
   endtask
 
+  function automatic logic [39:0] rotated_map(input int shift);
+    logic [39:0] map;
+    for (int n = 0; n < 10; n++)
+      map[4 * n +: 4] = 4'((n + shift) % 10);
+    return map;
+  endfunction
+
   function automatic logic [39:0] random_permutation();
     int          entries [10];
     int          pick;
@@ -2242,6 +2381,7 @@ module buddleia_ecc_tb;
   endfunction
 
   task automatic test_resets();
+    logic [31:0] address;
     logic [31:0] value;
     logic [39:0] permutation;
     int          waited;
@@ -2282,6 +2422,24 @@ module buddleia_ecc_tb;
     wait_blackout();
     wait_idle();
     check_register(12'h004);
+
+    phase("core reset while the fabric holds off returned lines");
+    for (int s = 0; s < 2; s++) begin
+      ready_mode[s] = 2;
+      stall_from[s] = cycle + 40 + 2 * s;
+      stall_to[s]   = stall_from[s] + 30;
+    end
+    for (int i = 0; i < 30; i++)
+      for (int s = 0; s < 2; s++)
+        void'(queue_read(s, random32(), '0));
+    wait_cycles(43);
+    assert_core_reset(0.37);
+    wait_cycles(10);
+    release_core_reset();
+    for (int s = 0; s < 2; s++)
+      ready_mode[s] = 0;
+    wait_blackout();
+    wait_idle();
 
     phase("register reset alone in mid-traffic, with a write attempted during it");
     register_write(12'h008, 32'h0000_0002);
@@ -2396,20 +2554,134 @@ module buddleia_ecc_tb;
     check_register(12'h110);
     check_all_registers();
     check_irq();
+
+    // In scan_mode the pin is the domain reset, so it acts at the next edge of its
+    // clock and the blackout counts from the pin's release.
+    phase("core reset in scan_mode during traffic");
+    scan_mode = 1'b1;
+    queue_mixed(0, 60);
+    queue_mixed(1, 60);
+    wait_cycles(80);
+    assert_core_reset(0.37);
+    wait_cycles(4);
+    queue_first_access();
+    release_core_reset();
+    wait_blackout();
+    wait_idle();
+    check_all_registers();
+
+    phase("register reset in scan_mode with reg_ack and reg_irq high");
+    register_write(12'h008, 32'h0000_3F3F);
+    address = random32();
+    void'(queue_read(1, address, uncorrectable_pattern(1, address)));
+    wait_idle();
+    check_irq();
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr  = 12'h000;
+    reg_req   = 1'b1;
+    waited    = 0;
+    while (reg_ack !== 1'b1 && waited < 500) begin
+      @(negedge clk_reg);
+      waited++;
+    end
+    if (waited >= 500)
+      fail("ID read before the register reset did not complete");
+    @(posedge clk_reg);
+    #1.1;
+    rst_reg_n = 1'b0;
+    @(posedge clk_reg);
+    #(reg_period_ns / 4.0);
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0 || reg_irq !== 1'b0)
+      fail($sformatf("scan_mode: reg_ack %b, reg_rdata %h, reg_irq %b at the first clk_reg edge of rst_reg_n",
+                     reg_ack, reg_rdata, reg_irq));
+    reg_req = 1'b0;
+    repeat (3) @(posedge clk_reg);
+    #1.3;
+    rst_reg_n = 1'b1;
+    // Cycle 6 of functional mode, less the four synchronizer stages
+    repeat (2) @(posedge clk_reg);
+    #(reg_period_ns / 4.0);
+    if (reg_irq !== 1'b1)
+      fail("reg_irq low in cycle 2 after rst_reg_n rose in scan_mode");
+    register_read(12'h000, value);
+    if (value !== 32'h000E_CC01)
+      fail($sformatf("ID read after the register reset in scan_mode reads %08h", value));
+
+    phase("back to functional mode and a normal reset");
+    scan_mode = 1'b0;
+    start_run();
+    queue_first_access();
+    wait_idle();
+    check_all_registers();
   endtask
 
   // --------------------------------------------------------------------------
-  // registers: map, fields, maps in traffic, counters, interrupts, log
+  // registers: map, fields, maps in traffic, counters, interrupts, log, writes
+  // racing counter updates
   // --------------------------------------------------------------------------
-  task automatic test_registers();
-    logic [11:0] unlisted [16];
-    logic [11:0] base;
-    logic [31:0] value;
-    logic [39:0] permutation [2];
-    logic [39:0] map;
+  // The write lands after reg_req rises and at least two clk_reg periods before reg_ack
+  // rises, because the acknowledge passes both flip-flops of its synchronizer before the
+  // clk_reg side registers it. Lines that arrive after that add to the written value,
+  // and lines counted before reg_req cannot. A device of -1 races UNCORR_COUNT with
+  // uncorrectable lines.
+  task automatic counter_race(input int s, input logic [11:0] counter, input int device);
+    int          ids [$];
+    int          id;
+    int          least;
+    int          most;
+    int          settled;
     logic [31:0] address;
-    logic [31:0] written [2][$];
-    command_t    command;
+    logic [31:0] written;
+    logic [31:0] value;
+    written = 32'h0000_1000 + 32'(random_below(4096));
+    for (int i = 0; i < 160; i++) begin
+      address = random32();
+      if (device >= 0)
+        ids.push_back(queue_read(s, address, lane_error(random_below(8), device, random_nonzero())));
+      else
+        ids.push_back(queue_read(s, address, uncorrectable_pattern(s, address)));
+      void'(queue_read(1 - s, random32(), '0));
+    end
+    wait_cycles(60 + random_below(40));
+    register_access(1, counter, written, value);
+    settled = reg_ack_cycle - int'($floor(2.0 * reg_period_ns / period_ns)) + 2;
+    wait_idle();
+    least = 0;
+    most  = 0;
+    foreach (ids[i]) begin
+      id = ids[i];
+      if (device >= 0 && (lines[id].result.line_class != CLASS_CORRECTED || lines[id].result.device != 4'(device)))
+        continue;
+      if (device < 0 && lines[id].result.line_class != CLASS_UNCORRECTABLE)
+        continue;
+      if (lines[id].arrival_cycle >= settled)
+        least++;
+      if (lines[id].arrival_cycle + read_latency + 4 >= reg_request_cycle)
+        most++;
+    end
+    register_read(counter, value);
+    $display("register 0x%03h written 0x%04h while its lines streamed: reads 0x%04h, bounds 0x%04h to 0x%04h",
+             counter, written[15:0], value[15:0], written[15:0] + 16'(least), written[15:0] + 16'(most));
+    if (value[15:0] < written[15:0] + 16'(least) || value[15:0] > written[15:0] + 16'(most))
+      fail($sformatf("register 0x%03h reads 0x%04h after a write of 0x%04h against %0d to %0d later lines",
+                     counter, value[15:0], written[15:0], least, most));
+    if (device >= 0)
+      model_dev_count[s][device] = value[15:0];
+    else
+      model_uncorr[s] = value[15:0];
+  endtask
+
+  task automatic test_registers();
+    logic [11:0]  unlisted [16];
+    logic [11:0]  base;
+    logic [31:0]  value;
+    logic [39:0]  permutation [2];
+    logic [39:0]  map;
+    logic [31:0]  address;
+    logic [31:0]  written [2][$];
+    logic [639:0] flip;
+    command_t     command;
     start_run();
     phase("reset values");
     check_all_registers();
@@ -2495,6 +2767,30 @@ module buddleia_ecc_tb;
     check_register(12'h100);
     check_register(12'h20C);
 
+    // The ten rotations put every symbol on every lane once, on both maps of both
+    // subchannels; the reversed and two random maps follow.
+    phase("every lane and symbol pair of both maps, written and read back");
+    for (int m = 0; m < 13; m++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (m < 10)
+          map = rotated_map((m + 5 * s) % 10);
+        else if (m == 10)
+          map = 40'h01_2345_6789;
+        else
+          map = random_permutation();
+        write_maps(s, ecc_reference::inverse_map(map), map);
+        for (int i = 0; i < 3; i++) begin
+          address = random32();
+          flip    = (i == 1) ? lane_error(random_below(8), random_below(10), random_nonzero()) : '0;
+          void'(queue_write(s, address, random512(), (i == 2) ? random_enables() : '1));
+          void'(queue_read(s, address, flip));
+        end
+      end
+      wait_idle();
+    end
+    write_maps(0, IDENTITY_MAP, IDENTITY_MAP);
+    write_maps(1, IDENTITY_MAP, IDENTITY_MAP);
+
     phase("saturating counters");
     register_write(12'h148, 32'h0000_FFFE);
     register_write(12'h118, 32'h0000_FFFE);
@@ -2574,6 +2870,12 @@ module buddleia_ecc_tb;
     end
     register_write(12'h008, 32'h0000_3F3F);
     check_irq();
+
+    phase("DEV_COUNT and UNCORR_COUNT written while their lines stream at full rate");
+    counter_race(0, 12'h14C, 3);
+    counter_race(1, 12'h218, -1);
+    check_counts(0);
+    check_counts(1);
 
     phase("register reads while both subchannels read at full rate");
     for (int i = 0; i < 300; i++)
@@ -2916,6 +3218,9 @@ module buddleia_ecc_tb;
     core_reset_low    = 0;
     core_reset_start  = 0;
     core_release      = -1000;
+    reset_acts        = 6;
+    cmd_ready_due     = 67;
+    wr_ready_due      = 5;
     reg_judge         = 0;
     reg_low_cycles    = 0;
     reg_ack_previous  = 0;
@@ -2927,6 +3232,7 @@ module buddleia_ecc_tb;
     merges_seen       = 0;
     mixed_neighbours  = 0;
     wr_ready_drops    = 0;
+    paired_halves     = 0;
     count_halves       = 0;
     count_poisoned     = 0;
     count_write_halves = 0;
@@ -2958,6 +3264,12 @@ module buddleia_ecc_tb;
       idle_since[s]       = -1;
       last_write_op[s]    = -1;
       last_write_cycle[s] = -100;
+      last_accept[s]      = -100;
+      last_accept_half[s] = 0;
+      for (int half = 0; half < 2; half++) begin
+        half_accept[s][half]        = -100;
+        half_accept_before[s][half] = -100;
+      end
       for (int slot = 0; slot < 64; slot++)
         slot_last_command[s][slot] = -1;
       dfi_rddata_valid[s] = 1'b0;
