@@ -486,8 +486,14 @@ load under an enable, such as queue entries, FIFO entries, held line data and co
 
 The outline is a rectangle 1.3 times as wide as tall, sized for 48% utilization. Utilization is
 the synthesized standard-cell area, with every flip-flop counted as a scan flip-flop, plus the
-macro area, over the core area. The outline was frozen from the first synthesis and is derived
-below.
+macro area, over the core area. ``scripts/outline.py`` computes it from a synthesized netlist
+and writes ``flow/outline.mk``. The outline was computed from the first full synthesis and is
+derived below.
+
+The RTL is frozen at commit 5ef52d6, and the outline with it. The frozen RTL synthesizes to
+48,268 cells and 9,497 um2 of standard cells, which gives 48.09% in the frozen outline. The
+script would size a core of 209.520 x 161.190 um for it, within 0.3 um of the frozen one, so the
+outline was kept.
 
 ================================= ==================================== =================
 Quantity                          Derivation                           Value
