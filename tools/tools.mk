@@ -12,6 +12,10 @@ SYNTH_COMMAND  = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL   := $(or $(shell command -v laypnr),$(error laypnr is not on PATH))
 LAYOUT_SHELL   = $(LAYOUT_TOOL) -exit
 
+# laypnr's tree builder spends skew on timing unless it is bounded. 30 ps
+# keeps the port registers within the specification's 5% of the period.
+LAYOUT_SETTINGS = CTS_ARGS='-max_skew 30 -repair_clock_nets'
+
 # Simulation and equivalence
 SIMULATOR     := poppy
 EQUIVALENCE   := eqcheck
