@@ -6,6 +6,9 @@ ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/tools/sim.mk
+
+.DEFAULT_GOAL := all
 
 TOP     := buddleia_ecc
 THREADS := 8
@@ -209,6 +212,7 @@ $(ROOT)/doc/layout.png: $(ECO_RESULTS)/6_final.odb $(ROOT)/scripts/layout_pictur
 	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	@test -s $@ || { tail $(BUILD)/picture.log; exit 1; }
+	convert $@ -colors 32 $@
 
 # ============================================================================
 # Checks
@@ -225,13 +229,15 @@ flow-ci: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan
 
 # Timing of a saved stage in one mode at one corner
-# (make timing STAGE=3_place MODE=func TIMING_CORNER=slow)
-STAGE         ?= 3_place
-MODE          ?= func
-TIMING_CORNER ?= slow
-timing: $(RESULTS)/$(STAGE).odb
+# (make timing STAGE=3_place MODE=func TIMING_CORNER=slow TIMING_VARIANT=base)
+STAGE          ?= 3_place
+MODE           ?= func
+TIMING_CORNER  ?= slow
+TIMING_VARIANT ?= base
+timing: $(BUILD)/results/asap7/$(TOP)/$(TIMING_VARIANT)/$(STAGE).odb
 	REPORT_STAGE=$(STAGE) REPORT_SDC=$(ROOT)/constraints/$(TOP)_$(MODE).sdc REPORT_CORNER=$(TIMING_CORNER) \
-	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)_$(TIMING_CORNER)
+	  $(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)_$(TIMING_CORNER)
 
 # Clock skew and insertion delay at the registers of the final layout
 clock-report: $(ECO_RESULTS)/6_final.odb
@@ -241,14 +247,17 @@ clock-report: $(ECO_RESULTS)/6_final.odb
 	done
 
 # Every stage from the checkout to the GDS, the ECO included, then the
-# sign-off command and the project's own checks. Each part runs, and the
-# target fails if any of them failed.
-SIGNOFF_OUT := $(ROOT)/build/signoff/full
+# sign-off command and the project's own checks on the final layout. Each
+# part runs, and the target fails if any of them failed.
+SIGNOFF_OUT  := $(ROOT)/build/signoff/full
+FINAL_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+                SLVT_INPUT=$(ECO_RESULTS)/6_final.def XCHECK_DESIGN=netlist
 signoff: eco
 	@status=0; \
 	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
 	exit $$status
 
 versions:
@@ -271,9 +280,9 @@ test-model:
 	python3 -m pytest -q $(ROOT)/model
 
 test-function:
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 test-early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
 
-ci: test-model test-function flow-ci test-early
+ci: test-model test-function flow-ci checks test-early

@@ -77,3 +77,40 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# ============================================================================
+# Wire estimates
+# ============================================================================
+
+# Every stage prices clock wires on M5, where the tree's trunks run.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The memories join the register tree after it is built, and timing is
+# repaired only once the constraints have been read again behind the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BACKEND_SDC            = $(SDC_FILE)
+
+# Both corners are repaired together, with a little slack kept in hand for
+# the routed wires (ps).
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# ============================================================================
+# Final stage
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# The register file ships no layout.
+export GDS_ALLOW_EMPTY = fake.*

@@ -30,13 +30,19 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 # Mesh. M6 and M8 both run east-west, and M7 carries signals, so every M8
 # strap is centred on an M6 strap of its own net: the first net one M6 pitch
 # in, the second one pitch further. The stacked vias then fill the overlap.
+# A second set two M6 pitches further halves the run along the M5 straps
+# to the nearest stack: with one set every 21.6 um the static drop read
+# 4.2% on VDD at the memories, over the 3% limit.
 set m8_width  1.6
 set m8_pitch  [expr {4 * $m6_pitch}]
 set m6_centre [expr {$m6_offset + $m6_width / 2.0}]
 set m6_apart  [expr {$m6_width + $m6_spacing}]
 set m8_offset [expr {$m6_centre + $m6_pitch - $m8_width / 2.0}]
 set m8_spacing [expr {$m6_pitch + $m6_apart - $m8_width}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
+foreach shift {0 2} {
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+    -offset [expr {$m8_offset + $shift * $m6_pitch}]
+}
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.6
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -46,8 +52,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # One via array along a whole M6 and M8 overlap would lay an M7 bar across
 # the die, wider than M7 allows (0.64 um) and closed to M7 signals. The stacks
 # are split into single vias every 1.92 um (30 M7 tracks), each on its own
-# M7 landing, so that M7 signals pass between them.
-add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 1.92}
+# M7 landing, so that M7 signals pass between them. The wide power via of
+# M6 to M7 has a bar cut whose M7 landing is 32 nm tall, under M7's 44 nm
+# (rule M7.W.5), so the square-cut vias are used instead.
+add_pdn_connect -grid core -layers {M6 M8} -split_cuts {M7 1.92} -dont_use_vias {.*widePWR.*}
 
 # V8 at 0.114 um, held to the rule deck's via spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

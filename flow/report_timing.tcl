@@ -1,22 +1,38 @@
 # ============================================================================
-# report_timing.tcl   one mode at the slow corner, from placement on
+# report_timing.tcl   one mode at one corner, from placement on
 # ============================================================================
 
 # Times a saved stage as the specification counts it: the mode's own SDC,
-# the slow libraries alone, derates from the SDC, wires estimated from the
-# placement. REPORT_STAGE names the database, REPORT_SDC the mode's file.
+# one corner's libraries alone, derates from the SDC. Placed stages take
+# wires estimated from the placement, and routed ones extracted parasitics.
+# REPORT_STAGE names the database, REPORT_SDC the mode's file and
+# REPORT_CORNER the corner (slow or fast).
 
-set stage $::env(REPORT_STAGE)
-set mode  [file rootname [file tail $::env(REPORT_SDC)]]
-set out   $::env(REPORTS_DIR)/timing_${stage}_${mode}
+set stage  $::env(REPORT_STAGE)
+set corner $::env(REPORT_CORNER)
+set mode   [file rootname [file tail $::env(REPORT_SDC)]]
+set out    $::env(REPORTS_DIR)/timing_${stage}_${mode}_${corner}
 
-foreach library $::env(SLOW_LIB_FILES) {
+foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Behind the tree the constraints time propagated clocks.
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+source $::env(LAYER_PARASITICS_FILE)
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[string index $stage 0] >= 5 && $stage ne "5_1_grt"} {
+  # Timing sees extracted wires only once they are read back.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out.spef
+  read_spef $out.spef
+} else {
+  estimate_parasitics -placement
+}
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 1 > $out.setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out.hold.txt
@@ -38,7 +54,7 @@ set area 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set area [expr {$area + [$master getWidth] * [$master getHeight] / $micron2}]

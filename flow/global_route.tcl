@@ -1,0 +1,12 @@
+# ============================================================================
+# global_route.tcl   layer capacities for global routing
+# ============================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The stock reduction on every layer. The few gcell edges that end at their
+# adjusted capacity are M7 edges on the grid's M6 to M8 via landings, which
+# close two M7 tracks each. A smaller reduction on M5 to M7 (0.15) moved
+# them and did not remove them, and spread the tightest area to 106%.
+set_global_routing_layer_adjustment M2-M7 0.25
