@@ -9,43 +9,60 @@ Buddleia-ECC runs
 1 Runs
 ======
 
-Each run below was built from the full RTL with ``make flow-ci`` (synthesis,
-floorplan, scan swap, power grid, scan stitch and timing-driven placement at
-941 ps). Timing is the functional mode at the slow corner, read with
-``make timing`` from the placed database: ideal clocks, placement-estimated
-wires, 5% OCV, 10% on the memories and 28 ps of setup uncertainty. The
-overflow column gives the global placement's density overflow, and in brackets
-the gcell edges over their adjusted capacity in a trial global route (none was
-short of tracks). No run has been routed yet, so no DRC count exists. Area is
-the standard-cell area without taps, and cells count every instance (taps and
-the six macros included).
+Runs r01 to r03 were built with ``make flow-ci`` (synthesis, floorplan, scan
+swap, power grid, scan stitch and timing-driven placement at 941 ps), and
+read with ``make timing`` from the placed database: ideal clocks,
+placement-estimated wires, 5% OCV, 10% on the memories and 28 ps of setup
+uncertainty. From r04 on the runs go on through the clock tree (``make
+cts``), routing (``make route``), the final stage and the ECO (``make final``
+and ``make eco``). Clock-tree figures use placement-estimated wires and
+propagated clocks; routed figures use the extracted parasitics of the final
+stage, read one corner a session.
 
-=======================  ==========  =======  =======  ======  ===========  ====  =========  ======
-Run                      Stage       WNS ps   TNS ps   Hold    Overflow     DRC   Area um2   Cells
-=======================  ==========  =======  =======  ======  ===========  ====  =========  ======
-r01_first_placement      placement   -24.0    -24.0    +27.9   0.099 (22)   --    10,053     59,942
-r02_soft_channels        placement   -23.2    -79.4    +12.7   0.100 (13)   --    10,070     60,032
-r03_split_power_vias     placement   +38.5    0        +26.5   0.099 (2)    --    10,083     59,724
-=======================  ==========  =======  =======  ======  ===========  ====  =========  ======
+The table gives the functional mode's setup figures at the slow corner. Hold
+is the functional mode's worst hold slack, at the slow corner up to r05 and
+over the slow and fast corners from r06. The overflow column gives the
+global placement's density overflow, and in brackets the gcell edges over
+their adjusted capacity at global routing, each of them with free tracks.
+DRC gives the router's violations and, after the slash, the markers of the
+sign-off deck beyond those of a stock block. Area is the standard-cell area
+without taps and filler cells, and cells count every instance but the filler
+cells (taps and the six macros included).
+
+=========================  ==========  =======  =======  ======  ===========  =======  =========  ======
+Run                        Stage       WNS ps   TNS ps   Hold    Overflow     DRC      Area um2   Cells
+=========================  ==========  =======  =======  ======  ===========  =======  =========  ======
+r01_first_placement        placement   -24.0    -24.0    +27.9   0.099 (22)   --       10,053     59,942
+r02_soft_channels          placement   -23.2    -79.4    +12.7   0.100 (13)   --       10,070     60,032
+r03_split_power_vias       placement   +38.5    0        +26.5   0.099 (2)    --       10,083     59,724
+r04_first_clock_tree       clock tree  -5.4     -17.1    +15.0   0.099 (2)    --       11,371     73,880
+r05_memory_clock_buffers   clock tree  +15.3    0        +18.3   0.099 (2)    --       11,244     72,264
+r06_first_route            ECO, GDS    +43.9    0        +11.0   0.099 (2)    0 / 686  11,509     75,847
+r07_square_cut_vias        ECO, GDS    +39.1    0        +11.1   -- (0)       0 / --   11,517     77,296
+r08_current_rtl            ECO, GDS    +56.6    0        +11.8   0.100 (0)    0 / --   11,427     74,919
+r09_double_m8_mesh         sign-off    +37.9    0        +10.0   0.100 (1)    0 / 0    11,438     74,779
+=========================  ==========  =======  =======  ======  ===========  =======  =========  ======
 
 2 Synthesis
 ===========
 
 Runs r01 and r02 share the first full-size synthesis (RTL of commit ff8430e),
 from which the outline of ``flow/outline.mk`` was computed. Run r03 takes the
-RTL of commit 08abac7, which registers the error logs' read data. The cell
-counts of both netlists follow, with the flip-flops counted before the scan
-swap and areas from the cells' LEF sizes.
+RTL of commit 08abac7, which registers the error logs' read data, r07 that of
+commit 0737707 and r08 that of commit 5ef52d6. Runs r04 to r06 were
+synthesized again from the RTL as it stood before commit fcf2c74, and their
+netlist was not counted. The cell counts of the netlists follow, with the
+flip-flops counted before the scan swap and areas from the cells' LEF sizes.
 
-======================  ==================  ==================
-Kind                    r01, r02            r03
-======================  ==================  ==================
-Flip-flops              16,315 (4,757.8)    16,381 (4,777.1)
-Clock gates             134 (35.2)          134 (35.2)
-Tie cells               33 (1.4)            33 (1.4)
-Buffers and inverters   9,574 (422.6)       9,178 (404.9)
-Other logic             22,683 (3,082.0)    22,681 (3,090.8)
-Macros                  6 (6,692.6)         6 (6,692.6)
-Logic cells             32,257              31,859
-All cells               48,745 (14,991.6)   48,413 (15,001.9)
-======================  ==================  ==================
+======================  ==================  ==================  ==================  ==================
+Kind                    r01, r02            r03                 r07                 r08
+======================  ==================  ==================  ==================  ==================
+Flip-flops              16,315 (4,757.8)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)
+Clock gates             134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)
+Tie cells               33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)
+Buffers and inverters   9,574 (422.6)       9,178 (404.9)       11,148 (500.6)      9,016 (399.0)
+Other logic             22,683 (3,082.0)    22,681 (3,090.8)    22,865 (3,090.9)    22,698 (3,090.4)
+Macros                  6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)
+Logic cells             32,257              31,859              34,013              31,714
+All cells               48,745 (14,991.6)   48,413 (15,001.9)   50,567 (15,097.8)   48,268 (14,995.7)
+======================  ==================  ==================  ==================  ==================
