@@ -8,8 +8,7 @@ Buddleia-ECC design review
 
 The plan was reviewed against the requirements before design work, and again where later work
 changed it. The table below gives each fault found and the run that covers it. The testbench
-runs are named as in the specification, section 11, and pass in both builds. Checks that have
-not run yet are marked as planned.
+runs are named as in the specification, section 11, and pass in both builds.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +89,11 @@ not run yet are marked as planned.
      - Reset assertion reached synchronous-reset flip-flops unaligned to the clock, so outputs
        such as ``fab_<s>_rd_valid`` and ``fab_<s>_rd_poison`` could disagree for a cycle.
      - medium
-     - Two ordinary flip-flops after each reset synchronizer.
-     - resets run, four-state reset simulation of the netlist (planned)
+     - Two ordinary flip-flops after each reset synchronizer. Open: synthesis builds the scan
+       bypass after them as one complex gate with a redundant term, through which
+       ``rst_core_n`` still reaches the reset tree structurally, though not logically, while
+       ``scan_mode`` is 0. It is listed as a crossing that sign-off does not verify.
+     - resets run, four-state reset check of the routed netlist in run r09
    * - R12
      - A core reset after the acknowledge could make the core repeat an acknowledged register
        access.
