@@ -41,6 +41,7 @@ r06_first_route            ECO, GDS    +43.9    0        +11.0   0.099 (2)    0 
 r07_square_cut_vias        ECO, GDS    +39.1    0        +11.1   -- (0)       0 / --   11,517     77,296
 r08_current_rtl            ECO, GDS    +56.6    0        +11.8   0.100 (0)    0 / --   11,427     74,919
 r09_double_m8_mesh         sign-off    +37.9    0        +10.0   0.100 (1)    0 / 0    11,438     74,779
+r10_memory_m5_straps       ECO, GDS    --       --       --      --           --       --         --
 =========================  ==========  =======  =======  ======  ===========  =======  =========  ======
 
 2 Synthesis
