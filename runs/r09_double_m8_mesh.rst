@@ -89,3 +89,12 @@ minutes, when this record was written, so those checks have no verdict
 here. DRC ran on 75 of the die's 374 windows, as the command draws them.
 Power and IR drop rest on the memories' stated power and on typical-only
 memory views, so both are estimates.
+
+The constraint audit (``clocks``, ``sdc``, ``constrained``, ``exceptions``)
+was run again alone on this layout. Its audit script had run for more than
+25 minutes a mode at the slow corner without a verdict when the record was
+written, so those four checks have no verdict on the routed layout. They
+passed on the placed layout in the early run of CI. The bench, coverage and
+mutation checks ran in CI, and the gate-level runs (18 of 18) in a separate
+run on this layout.
+
