@@ -64,8 +64,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # ============================================================================
 
-# The memories' supply pins run east-west on M4, under the core grid's M5
-# straps, which cross every macro.
+# The memories' supply pins run east-west on M4, one pair every 0.77 um
+# (fakeram7_64x256) or 1.54 um (fakeregfile_64x64). The core grid's M5
+# straps, one pair every 5.4 um, cross the 8.36 um register file once, so
+# that its whole current ran along one 0.12 um strap to the M6 straps: the
+# static drop read 3.2% there in run r09. Over the memories, where M5 carries
+# no signal of their own, the macro grid lays a pair of M5 straps every
+# 1.08 um, joined down to every supply pin on M4 and up to the core grid's
+# M6 straps. They start 0.6 um inside the edge, clear of the signal pins.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram7_64x256 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_64x256 fakeregfile_64x64} -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
