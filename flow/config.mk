@@ -96,8 +96,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC            = $(SDC_FILE)
 
 # Both corners are repaired together, with a little slack kept in hand for
-# the routed wires (ps).
-export HOLD_SLACK_MARGIN  = 10
+# the routed wires (ps). On run r09 the sign-off timing read the fast
+# corner's hold 1 ps above the flow's last figure; 6 ps are kept for the
+# difference and for the hold that a block loses when it is timed flat in a
+# chip.
+export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 5
 
 # ============================================================================

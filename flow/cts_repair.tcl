@@ -78,6 +78,13 @@ foreach port {clk_core clk_reg} {
 # Timing repair behind the tree
 # ============================================================================
 
+# Hold repair may use the platform's delay cells (HB1xp67 to HB4xp67), which
+# its bar on every *xp* cell keeps out. In run r09 it padded 5,690 ends, most
+# of them scan inputs fed straight from the previous flop's output, with
+# 9,611 two- and four-drive buffers. The ECO stage and global routing free
+# them too (flow/global_route.tcl).
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+
 # Port delays follow the mean arrival at the registers once the tree stands,
 # so the constraints are read again.
 set ::clock_tree_built 1

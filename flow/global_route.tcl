@@ -10,3 +10,7 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # close two M7 tracks each. A smaller reduction on M5 to M7 (0.15) moved
 # them and did not remove them, and spread the tightest area to 106%.
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Hold repair after global routing, and in the ECO stage, which sources this
+# file, may use the platform's delay cells (see flow/cts_repair.tcl).
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
