@@ -162,7 +162,9 @@ foreach second [dict values $follows] {
 # Chains
 # ============================================================================
 
-# Units of one flop, or a first stage with its second, at the unit's place
+# Units of one flop, or a first stage with its second, at the unit's place,
+# with the clock net that the first member has before the tree: the domain's
+# own net, or the output of the clock gate in front of it
 set units {core {} reg {}}
 foreach inst $flops {
   if {[dict exists $second_stages $inst]} {
@@ -174,7 +176,7 @@ foreach inst $flops {
   }
   lassign [$inst getLocation] x y
   set key [dict get {clk_core core clk_reg reg} [dict get $domain $inst]]
-  dict lappend units $key [list $x $y $members]
+  dict lappend units $key [list $x $y $members [[[$inst findITerm CLK] getNet] getName]]
 }
 
 proc flop_count {units} {
@@ -185,9 +187,39 @@ proc flop_count {units} {
   return $count
 }
 
+# The units of a half band in the order that a chain takes them: the flops
+# behind one clock gate (or those on the domain's own net) one after the
+# other, west to east, and the groups in the order of their mean x. Flops
+# behind different gates hang on different branches of the tree, whose
+# arrivals differ by up to the tree's skew; a chain that went by place alone
+# crossed between branches at most steps, and in run r09 hold repair padded
+# 4,890 scan inputs so.
+proc by_clock_group {units decreasing} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [lindex $unit 3] $unit
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set sum 0.0
+    foreach unit $members {
+      set sum [expr {$sum + [lindex $unit 0]}]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $clock [lsort -integer -index 0 $members]]
+  }
+  set ordered {}
+  foreach group [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[lindex $group 2]
+  }
+  if {$decreasing} {
+    set ordered [lreverse $ordered]
+  }
+  return $ordered
+}
+
 # Core bands of equal flop count from the south up. Each chain runs west along
 # the lower half of its band from its east-edge pins and returns east along
-# the upper half.
+# the upper half, group by group.
 set chains [dict create]
 set core_units [lsort -integer -index 1 [dict get $units core]]
 set total [flop_count $core_units]
@@ -199,8 +231,8 @@ foreach unit $core_units {
   incr taken [llength [lindex $unit 2]]
   if {$taken >= ($chain + 1) * $total / double($core_chains) || $unit eq [lindex $core_units end]} {
     set half [expr {[llength $band] / 2}]
-    set lower [lsort -integer -decreasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -index 0 [lrange $band $half end]]
+    set lower [by_clock_group [lrange $band 0 [expr {$half - 1}]] 1]
+    set upper [by_clock_group [lrange $band $half end] 0]
     dict set chains $chain [concat $lower $upper]
     set band {}
     incr chain
