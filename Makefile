@@ -248,13 +248,16 @@ clock-report: $(ECO_RESULTS)/6_final.odb
 
 # Every stage from the checkout to the GDS, the ECO included, then the
 # sign-off command and the project's own checks on the final layout. Each
-# part runs, and the target fails if any of them failed.
+# part runs, and the target fails if any of them failed. SIGNOFF_ARGS passes
+# options to the command: --record writes the run's figures to
+# runs/signoff.csv, to be committed.
 SIGNOFF_OUT  := $(ROOT)/build/signoff/full
+SIGNOFF_ARGS ?=
 FINAL_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
                 SLVT_INPUT=$(ECO_RESULTS)/6_final.def XCHECK_DESIGN=netlist
 signoff: eco
 	@status=0; \
-	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)) || status=1; \
+	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
