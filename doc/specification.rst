@@ -471,8 +471,10 @@ shift    1                      1                     both clocks at 100 MHz, sc
 
 The design is full scan with 32 chains, one for each ``scan_in`` bit. Thirty-one chains are in
 ``clk_core`` and one is in ``clk_reg``, and no chain crosses a domain. ``scan_out`` is tied to 0
-in the RTL, and the chains are stitched in the layout. The reset synchronizers are bypassed by
-``scan_mode``.
+in the RTL, and the chains are stitched in the layout after global placement: each core chain
+takes a band of equal flop count, out along its lower half and back along its upper half, and in
+each half the flops behind one clock gate follow one another, so that most shift steps stay on
+one branch of the clock tree. The reset synchronizers are bypassed by ``scan_mode``.
 
 Clock gates are ICGx1_ASAP7_75t_R cells behind ``ecc_clock_gate``, with the enable on ENA and
 ``scan_en`` on SE, so every gate is open during shift. The RTL gates wide register banks that
@@ -571,7 +573,8 @@ which is placed by its pins on the west edge.
 
 The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on M8 (horizontal) and M9
 (vertical). The M9 straps are the block's supply pins. M6 joins M8 through stacked vias in M7,
-which otherwise carries signals. Macro supplies connect through M5 straps over each macro.
+which otherwise carries signals. Over each macro a macro grid lays a pair of M5 straps every
+1.08 um, joined down to every M4 supply pin of the macro and up to the M6 straps.
 
 Static IR drop must stay within 3% of the supply on VDD and on VSS, which is 18.9 mV at the
 0.63 V of the SS corner. The block is flat, so the whole limit applies to its own grid, measured
