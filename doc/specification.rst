@@ -576,20 +576,22 @@ The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on M8 (hor
 which otherwise carries signals. Over each macro a macro grid lays a pair of M5 straps every
 1.08 um, joined down to every M4 supply pin of the macro and up to the M6 straps.
 
-Static IR drop must stay within 3% of the supply on VDD and on VSS, which is 18.9 mV at the
-0.63 V of the SS corner. The block is flat, so the whole limit applies to its own grid, measured
-from the M9 pins. The chip grid above has its own share. The macro power used for the analysis is
-an estimate.
+Static IR drop must stay within 3% of the supply on VDD and on VSS. It is judged at the corner of
+the power analysis, the typical one (0.7 V), where 3% is 21 mV. The block is flat, so the whole
+limit applies to its own grid, measured from the M9 pins. The chip grid above has its own share.
+The macro power used for the analysis is an estimate: each macro draws the figure below on top of
+the internal power that its Liberty view gives at the workload's activity.
 
-===================== ======== ========== ====================
-Macro                 Count    Each       Total
-===================== ======== ========== ====================
-fakeram7_64x256       4        4 mW       16 mW
-fakeregfile_64x64     2        1.5 mW     3 mW
-===================== ======== ========== ====================
+===================== ======== ========== ==================== ==============================
+Macro                 Count    Stated     Stated, total        With Liberty power, run r12
+===================== ======== ========== ==================== ==============================
+fakeram7_64x256       4        4 mW       16 mW                7.1 mW each
+fakeregfile_64x64     2        1.5 mW     3 mW                 7.4 mW each
+===================== ======== ========== ==================== ==============================
 
-The 19 mW of the macros, about 30 mA at 0.63 V, is drawn in the center columns. Standard-cell
-power comes from the activity of the workload run.
+The macros draw about 43 mW of the block's 74 mW in run r12, in the center columns. Standard-cell
+power comes from the activity of the workload run. The register files draw the most current for
+their size, and the worst drop lies on them: 2.00% on VDD and 2.65% on VSS in run r12.
 
 10 Size
 =======

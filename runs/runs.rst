@@ -17,7 +17,13 @@ uncertainty. From r04 on the runs go on through the clock tree (``make
 cts``), routing (``make route``), the final stage and the ECO (``make final``
 and ``make eco``). Clock-tree figures use placement-estimated wires and
 propagated clocks; routed figures use the extracted parasitics of the final
-stage, read one corner a session.
+stage, read one corner a session. Run r11 gives the ECO stage's own last
+figures over both corners, and r12 those of the sign-off run.
+
+The file ``signoff.csv`` beside this one is generated: the sign-off command
+wrote it with ``--record`` on run r12 (``make signoff
+SIGNOFF_ARGS=--record``), and its record check compares each later run with
+it.
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
@@ -29,20 +35,22 @@ sign-off deck beyond those of a stock block. Area is the standard-cell area
 without taps and filler cells, and cells count every instance but the filler
 cells (taps and the six macros included).
 
-=========================  ==========  =======  =======  ======  ===========  =======  =========  ======
-Run                        Stage       WNS ps   TNS ps   Hold    Overflow     DRC      Area um2   Cells
-=========================  ==========  =======  =======  ======  ===========  =======  =========  ======
-r01_first_placement        placement   -24.0    -24.0    +27.9   0.099 (22)   --       10,053     59,942
-r02_soft_channels          placement   -23.2    -79.4    +12.7   0.100 (13)   --       10,070     60,032
-r03_split_power_vias       placement   +38.5    0        +26.5   0.099 (2)    --       10,083     59,724
-r04_first_clock_tree       clock tree  -5.4     -17.1    +15.0   0.099 (2)    --       11,371     73,880
-r05_memory_clock_buffers   clock tree  +15.3    0        +18.3   0.099 (2)    --       11,244     72,264
-r06_first_route            ECO, GDS    +43.9    0        +11.0   0.099 (2)    0 / 686  11,509     75,847
-r07_square_cut_vias        ECO, GDS    +39.1    0        +11.1   -- (0)       0 / --   11,517     77,296
-r08_current_rtl            ECO, GDS    +56.6    0        +11.8   0.100 (0)    0 / --   11,427     74,919
-r09_double_m8_mesh         sign-off    +37.9    0        +10.0   0.100 (1)    0 / 0    11,438     74,779
-r10_memory_m5_straps       ECO, GDS    --       --       --      --           --       --         --
-=========================  ==========  =======  =======  ======  ===========  =======  =========  ======
+===========================  ==========  =======  =======  ======  ===========  =======  =========  ======
+Run                          Stage       WNS ps   TNS ps   Hold    Overflow     DRC      Area um2   Cells
+===========================  ==========  =======  =======  ======  ===========  =======  =========  ======
+r01_first_placement          placement   -24.0    -24.0    +27.9   0.099 (22)   --       10,053     59,942
+r02_soft_channels            placement   -23.2    -79.4    +12.7   0.100 (13)   --       10,070     60,032
+r03_split_power_vias         placement   +38.5    0        +26.5   0.099 (2)    --       10,083     59,724
+r04_first_clock_tree         clock tree  -5.4     -17.1    +15.0   0.099 (2)    --       11,371     73,880
+r05_memory_clock_buffers     clock tree  +15.3    0        +18.3   0.099 (2)    --       11,244     72,264
+r06_first_route              ECO, GDS    +43.9    0        +11.0   0.099 (2)    0 / 686  11,509     75,847
+r07_square_cut_vias          ECO, GDS    +39.1    0        +11.1   -- (0)       0 / --   11,517     77,296
+r08_current_rtl              ECO, GDS    +56.6    0        +11.8   0.100 (0)    0 / --   11,427     74,919
+r09_double_m8_mesh           sign-off    +37.9    0        +10.0   0.100 (1)    0 / 0    11,438     74,779
+r10_memory_m5_straps         ECO, GDS    --       --       --      --           --       --         --
+r11_memory_grid_delay_cells  ECO, GDS    +38.9    0        +9.0    0.100 (3)    0 / --   11,016     70,782
+r12_clock_group_chains       sign-off    +58.0    0        +9.2    0.0995 (0)   0 / 0    10,673     65,527
+===========================  ==========  =======  =======  ======  ===========  =======  =========  ======
 
 2 Synthesis
 ===========
