@@ -299,10 +299,14 @@ Port                        During the core reset                     After the 
 ``dfi_<s>_wrdata_en``       0, even between the halves of a line      normal
 ``dfi_<s>_rddata*``         dropped                                   dropped in cycles 0 to 64
 ``fab_<s>_rd_valid``        0, even between the halves of a line      normal
+``fab_<s>_rd_data`` (1)     0                                         held until the first half after it
 ``fab_<s>_wr_ready``        0                                         1 from cycle 5
 ``reg_*``                   handshake continues, core side waits      as in section 7.4
 ``reg_irq``                 falls, the status is cleared              follows the status
 =========================== ========================================= ==================================
+
+(1) And likewise ``fab_<s>_rd_tag``, ``fab_<s>_rd_poison`` and ``fab_<s>_rd_last``: no field of a
+line that the reset dropped stays on the returned-data outputs.
 
 Cycles after the reset are counted from the first clk_core cycle in which ``rst_core_n`` is
 sampled high, as cycle 0. The blackout after the reset exists because the PHY still returns reads

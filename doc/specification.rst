@@ -673,6 +673,18 @@ Figure line                        Meaning                                     L
 ``FIGURE merge_latency_cycles N``  largest count, first read beat to write      10               10
 ================================== =========================================== ================ =========
 
+The sign-off command also plants mutants in the RTL and runs the bench against each. On the
+bench of run r12 it caught 29 of 30 over all logic and 19 of 20 in the control logic. The
+surviving control mutant took the reset out of the enable of the return FIFO's output clock gate,
+so that the returned-data outputs kept the fields of the last half through a core reset. The
+interface now states that these outputs read 0 in a core reset, and the resets run checks it;
+with that check the mutants run caught 29 of 30 and 20 of 20, the new check failing on that
+mutant in the resets run. The one survivor left inverts the reset value of ``delay1_valid_q`` in
+the MERGE delay line. That flag only opens the clock of the line's second stage, a data register
+without reset that every MERGE loads again from the first stage before it is read, so a load
+during the reset reaches no output: the mutant is equivalent to the design, and no test can
+catch it.
+
 The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r09 a scan shift
 simulation through every chain (32 chains, 16,377 flip-flops) and a four-state simulation in
 which no control output may be unknown after reset both pass. The sign-off command also runs the

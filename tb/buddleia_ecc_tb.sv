@@ -1271,6 +1271,10 @@ module buddleia_ecc_tb;
                           "cmd_ready %b rd_valid %b wr_ready %b wrdata_en %b free_valid %b"},
                          subchannel_name(s), sch_cmd_ready[s], fab_rd_valid[s], fab_wr_ready[s], dfi_wrdata_en[s],
                          sch_free_valid[s]));
+        // The returned-data outputs are core state too, and read 0 in the reset.
+        if (fab_rd_data[s] !== '0 || fab_rd_tag[s] !== '0 || fab_rd_poison[s] !== 1'b0 || fab_rd_last[s] !== 1'b0)
+          fail($sformatf("fab_%s_rd_data, rd_tag, rd_poison or rd_last not 0 in core reset: tag %h poison %b last %b",
+                         (s == 0) ? "a" : "b", fab_rd_tag[s], fab_rd_poison[s], fab_rd_last[s]));
       end else if (!grace) begin
         if (c - core_release <= wr_ready_due && fab_wr_ready[s] !== 1'(c - core_release == wr_ready_due))
           fail($sformatf("fab_%s_wr_ready %b in cycle %0d after the core reset release, rising in cycle %0d expected",
