@@ -93,7 +93,7 @@ runs are named as in the specification, section 11, and pass in both builds.
        bypass after them as one complex gate with a redundant term, through which
        ``rst_core_n`` still reaches the reset tree structurally, though not logically, while
        ``scan_mode`` is 0. It is listed as a crossing that sign-off does not verify.
-     - resets run, four-state reset check of the routed netlist in run r09
+     - resets run, four-state reset check of the routed netlist in runs r09 and r12
    * - R12
      - A core reset after the acknowledge could make the core repeat an acknowledged register
        access.

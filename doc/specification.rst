@@ -685,7 +685,7 @@ without reset that every MERGE loads again from the first stage before it is rea
 during the reset reaches no output: the mutant is equivalent to the design, and no test can
 catch it.
 
-The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r09 a scan shift
+The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r12 a scan shift
 simulation through every chain (32 chains, 16,377 flip-flops) and a four-state simulation in
 which no control output may be unknown after reset both pass. The sign-off command also runs the
 bench on the synthesized and the routed netlist from random starts.
