@@ -38,6 +38,9 @@ Edges over capacity   1           3           0
 Router violations     0           0           0
 ====================  ==========  ==========  ==========
 
+The layout picture ``doc/layout.png`` is drawn from this run's final DEF
+(``make picture``), and ``make handoff`` wrote its views.
+
 The drop figures of r11 and r12 come from the copy of the sign-off drop
 script described in r11's record, and the timing from the ECO stage's last
 report; the sign-off run's own figures follow in section 3.
