@@ -97,6 +97,13 @@ slow       16,300      386.0        43.7        21.6
 fast       16,300      209.4        21.5        11.4
 =========  ==========  ===========  ==========  =================
 
+A ``make signoff`` from a fresh clone of commit 22372e4, whose bench holds
+one more check than the run above (the returned-data outputs in a core
+reset), rebuilt every stage from synthesis to the ECO, gave a final DEF equal
+to r12's line for line, and ended with ``SIGNOFF PASS`` (lock not
+applicable there, record 19 of 19 items within 2% of ``runs/signoff.csv``)
+and every project check passed; the target exited 0 after 61 min 48 s.
+
 4 Not checked
 =============
 
