@@ -4,6 +4,7 @@
     "rtl/ecc_pkg.sv",
     "rtl/ecc_clock_gate.sv",
     "rtl/ecc_sync.sv",
+    "rtl/ecc_reset_mux.sv",
     "rtl/ecc_reset_sync.sv",
     "rtl/ecc_sram_64x256.sv",
     "rtl/ecc_regfile_64x64.sv",

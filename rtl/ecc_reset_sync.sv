@@ -27,7 +27,12 @@ module ecc_reset_sync (
     reset_align <= {reset_align[0], ~release_sync[1]};
   end
 
-  // scan bypass
-  assign rst = scan_mode ? ~rst_n_pin : reset_align[1];
+  // scan bypass: the inverted pin in scan mode, kept as a plain multiplexer
+  ecc_reset_mux u_bypass (
+    .scan_mode  (scan_mode),
+    .rst_n_pin  (rst_n_pin),
+    .func_reset (reset_align[1]),
+    .rst        (rst)
+  );
 
 endmodule

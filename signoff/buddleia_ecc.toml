@@ -106,9 +106,3 @@ scheme = "reset"
 from   = ["rst_reg_n"]
 to     = ["u_reg_reset_sync.release_sync"]
 reason = "register-port reset pin, asserted asynchronously and released through its two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n"]
-modes  = ["func"]
-reason = "synthesis builds the reset's scan bypass as OA222 with the redundant term (rst_core_n | reset_align), which scan_mode = 0 does not cut; in functional mode the domain reset follows reset_align alone"
