@@ -2,11 +2,11 @@
 # sim.mk   testbench runs in the project simulator
 # ============================================================================
 
-# Poppy runs the bench four-state, with the kit's model of the clock-gate
-# cell read as a library file (never copied into the project).
+# Poppy runs the bench four-state, with the kit's models of the clock gate,
+# inverter and AND-OR cells read as library files (never copied here).
 SIM_TOP    := buddleia_ecc
 SIM_BUILD  := $(ROOT)/build/sim
-SIM_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS  := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 SIM_DESIGN := $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join(f for f in d['files'] if not f.endswith('/$(SIM_TOP).sv')))")
 SIM_BENCH  := $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join(d['bench']['files']))")
 SIM_MODELS := macros/fakeram7_64x256.sv macros/fakeregfile_64x64.sv
@@ -15,7 +15,7 @@ SIM_PERIOD := +period_ns=0.941
 
 # Each run must end on BENCH PASS; $$top and $$extra pick the build.
 SIM_LOOP = cd $(ROOT) && for run in $(SIM_RUNS); do \
-	  poppy sim --timescale 1ns/1ps -v $(SIM_CELLS) $(SIM_DESIGN) $$top $(SIM_MODELS) $(SIM_BENCH) \
+	  poppy sim --timescale 1ns/1ps $(addprefix -v ,$(SIM_CELLS)) $(SIM_DESIGN) $$top $(SIM_MODELS) $(SIM_BENCH) \
 	    --top buddleia_ecc_tb --seed 1 +test=$$run $$extra $(SIM_PERIOD) > $$out/$$run.log 2>&1; \
 	  if [ "$$(tail -1 $$out/$$run.log)" = "BENCH PASS" ]; then echo "$$run: BENCH PASS"; \
 	  else echo "$$run: FAILED"; tail -5 $$out/$$run.log; status=1; fi; \
