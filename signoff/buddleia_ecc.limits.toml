@@ -111,3 +111,12 @@ max    = 7
 [[goal]]
 figure = "bench_merge_latency_cycles"
 max    = 10
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 48% starting utilization, 1.3 times as wide as tall.
+[[goal]]
+figure = "die_area_um2"
+max    = 35300
