@@ -3,12 +3,13 @@
 # ============================================================================
 
 # Written by scripts/outline.py from the synthesized netlist.
-#   cells              48745
-#   flops (as scan)    16311
-#   standard cells     9488.1 um2
+#   cells              47708
+#   flops (as scan)    16377
+#   standard cells     9455.9 um2
 #   macros             6692.6 um2
-#   core               209.196 x 160.920 um, 33663.8 um2
-#   utilization        0.4807
+#   die                213.786 x 164.430 um, 35152.8 um2, ratio 1.3002
+#   core               209.466 x 160.110 um, 33537.6 um2
+#   utilization        0.4815
 
-export CORE_AREA = 2.160 2.160 211.356 163.080
-export DIE_AREA  = 0 0 213.516 165.240
+export CORE_AREA = 2.160 2.160 211.626 162.270
+export DIE_AREA  = 0 0 213.786 164.430

@@ -14,6 +14,11 @@ import sys
 
 UTILIZATION = 0.48
 UTILIZATION_TOLERANCE = 0.01
+# The outline is a rectangle 1.3 times as wide as tall, within one site of
+# width and one row of height of rounding.
+DIE_RATIO = 1.3
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
 HALO = 2.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 LOWEST_SIGNAL = "M2"
@@ -179,6 +184,24 @@ def check_utilization(report, design, sizes, core):
         abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
         "utilization",
         f"{utilization:.4f} of {core_area:.1f} um2 (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})",
+    )
+
+
+def die_ratio_error(width, height):
+    """How far the die's width is from DIE_RATIO times its height, in um, and
+    the rounding that one site and one row allow."""
+    return abs(width - DIE_RATIO * height), SITE_WIDTH + DIE_RATIO * ROW_HEIGHT
+
+
+def check_die_ratio(report, name, die):
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    error, allowed = die_ratio_error(width, height)
+    report.check(
+        error <= allowed,
+        name,
+        f"{width:.3f} x {height:.3f} um, ratio {width / height:.4f}, "
+        f"width {error:.3f} um from {DIE_RATIO} x height (at most {allowed:.3f})",
     )
 
 
@@ -428,8 +451,13 @@ def main():
     report = Report()
     try:
         with open(args.outline) as handle:
-            core = tuple(float(value) for value in
-                         re.search(r"^export CORE_AREA\s*=\s*(.+)$", handle.read(), re.M).group(1).split())
+            outline = handle.read()
+        core = tuple(float(value) for value in
+                     re.search(r"^export CORE_AREA\s*=\s*(.+)$", outline, re.M).group(1).split())
+        die = tuple(float(value) for value in
+                    re.search(r"^export DIE_AREA\s*=\s*(.+)$", outline, re.M).group(1).split())
+        check_die_ratio(report, "die ratio (outline)", die)
+        check_die_ratio(report, "die ratio (layout)", placed.die)
         check_utilization(report, floorplan, sizes, core)
         boxes = check_macros(report, placed, sizes)
         check_keepouts(report, placed, sizes, boxes)

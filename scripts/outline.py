@@ -2,9 +2,12 @@
 # ============================================================================
 # outline.py   die and core outline from the synthesized area
 # ============================================================================
-"""Writes flow/outline.mk: a core 1.3 times as wide as tall, holding the
-synthesized standard cells (each flop counted as its scan twin) and the six
-macros at 48% utilization. With --counts, prints the netlist's cells by kind."""
+"""Writes flow/outline.mk: a die 1.3 times as wide as tall, whose core (the
+die less an equal margin on each side) holds the synthesized standard cells
+(each flop counted as its scan twin) and the six macros at 48% utilization.
+The die's height is rounded down to whole rows, so that utilization stays at
+48% or just above, and its width to the nearest site. With --counts, prints
+the netlist's cells by kind."""
 
 import argparse
 import gzip
@@ -162,11 +165,16 @@ def main():
     if not args.out:
         sys.exit("outline: give --out or --counts")
 
+    # (ASPECT * H - 2 MARGIN) (H - 2 MARGIN) = core, solved for the die height H
     core = (standard + macros) / UTILIZATION
-    height = snap(math.sqrt(core / ASPECT), ROW_HEIGHT)
-    width = snap(height * ASPECT, SITE_WIDTH)
-    die_width = width + 2 * MARGIN
-    die_height = height + 2 * MARGIN
+    a = ASPECT
+    b = -2 * MARGIN * (1 + ASPECT)
+    c = 4 * MARGIN * MARGIN - core
+    exact_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+    die_height = math.floor(exact_height / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
+    die_width = snap(die_height * ASPECT, SITE_WIDTH)
+    width = die_width - 2 * MARGIN
+    height = die_height - 2 * MARGIN
     cells = sum(counts.values())
 
     text = f"""# ============================================================================
@@ -178,6 +186,7 @@ def main():
 #   flops (as scan)    {flops}
 #   standard cells     {standard:.1f} um2
 #   macros             {macros:.1f} um2
+#   die                {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, ratio {die_width / die_height:.4f}
 #   core               {width:.3f} x {height:.3f} um, {width * height:.1f} um2
 #   utilization        {(standard + macros) / (width * height):.4f}
 
