@@ -1,0 +1,48 @@
+# ============================================================================
+# reports.mk   cell counts by stage and worst paths
+# ============================================================================
+
+# This file is read before the Makefile sets its stage variables, so these
+# appear only in recipes and recursive variables, never in a target line.
+
+ANALYSIS_DIR = $(ROOT)/build/analysis
+SIZE_STAGES  = base/2_floorplan base/3_place base/4_cts base/5_1_grt base/5_route eco/6_final
+
+.PHONY: size-report worst-paths
+
+# ============================================================================
+# Cells by kind and stage
+# ============================================================================
+
+size-report:
+	@mkdir -p $(ANALYSIS_DIR)/cells
+	@for stage in $(SIZE_STAGES); do \
+	  list=$(ANALYSIS_DIR)/cells/$$(echo $$stage | tr / _); \
+	  SIZE_ODB=$(BUILD)/results/asap7/$(TOP)/$$stage.odb SIZE_CELLS=$$list.tsv SIZE_HOLD=$$list.hold \
+	    $(LAYOUT_SHELL) $(ROOT)/scripts/size_cells.tcl > $$list.log 2>&1 || \
+	    { tail -3 $$list.log; echo "size: cannot read $$stage"; exit 1; }; \
+	done
+	@python3 $(ROOT)/scripts/size_breakdown.py --netlist $(NETLIST) --out $(ANALYSIS_DIR)/size.txt \
+	  $(foreach stage,$(SIZE_STAGES),--stage $(stage)=$(ANALYSIS_DIR)/cells/$(subst /,_,$(stage)).tsv) \
+	  --hold $(ANALYSIS_DIR)/cells/$(subst /,_,$(lastword $(SIZE_STAGES))).hold
+
+# ============================================================================
+# Worst paths of the final layout
+# ============================================================================
+
+# One session a corner, so that each sees its own libraries alone. Logs stay
+# out of the flow's folders.
+worst_paths_run = PATHS_SDC=$(ROOT)/constraints/$(TOP)_func.sdc PATHS_FILE=$(ANALYSIS_DIR)/worst_paths.txt \
+  $(ORFS) FLOW_VARIANT=eco CORNERS=$(1) NUM_CORES=4 LOG_DIR=$(ANALYSIS_DIR)/logs \
+  REPORTS_DIR=$(ANALYSIS_DIR)/logs OBJECTS_DIR=$(ANALYSIS_DIR)/logs \
+  run RUN_SCRIPT=$(ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$(1)
+
+worst-paths:
+	@mkdir -p $(ANALYSIS_DIR)/logs
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "worst paths: no $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	@{ echo "Written by make worst-paths (scripts/worst_paths.tcl), one session a corner:"; \
+	  echo "  $(call worst_paths_run,slow)"; echo "  $(call worst_paths_run,fast)"; echo; } \
+	  > $(ANALYSIS_DIR)/worst_paths.txt
+	@$(call worst_paths_run,slow) > /dev/null
+	@$(call worst_paths_run,fast) > /dev/null
+	@cat $(ANALYSIS_DIR)/worst_paths.txt
