@@ -6,7 +6,9 @@ ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/scripts/checks.mk
+include $(ROOT)/scripts/reports.mk
 include $(ROOT)/tools/sim.mk
+include $(ROOT)/tools/coverage.mk
 
 .DEFAULT_GOAL := all
 
@@ -39,8 +41,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) \
          $(LAYOUT_SETTINGS)
 
-.PHONY: all synth cells outline floorplan place cts grt route final eco handoff picture signoff
-.PHONY: flow-ci check-floorplan timing clock-report versions clean FORCE
+.PHONY: all synth cells outline floorplan place cts grt route final eco handoff picture unit-picture signoff
+.PHONY: flow-ci check-floorplan timing clock-report versions clean FORCE views-check
 all: final
 
 # ============================================================================
@@ -183,24 +185,78 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 # Hand-off views
 # ============================================================================
 
-# Timing views are written one corner a session, from the functional
-# constraints without their driving cells.
-HANDOFF  := $(ROOT)/build/handoff
-VIEW_SDC := $(BUILD)/views/$(TOP)_views.sdc
+# The kit has one set of extraction rules, with no minimum or maximum RC
+# variant, and sign-off times every corner with it. So the slow (max RC) and
+# fast (min RC) SPEF are one extraction of the final DEF with the platform's
+# RCX_RULES, its cuts at the resistances of setRC.tcl, in OpenROAD as the
+# sign-off timing does. The router's own extraction gave 8% more capacitance
+# on this layout, and port figures up to 15 ps slower, which would hide hold
+# at the fast corner. Each timing view is written in a session of its own,
+# with only its corner's libraries and SPEF loaded, from the functional
+# constraints without their driving cells. Logs go to VIEW_WORK, and the
+# flow's own folders are only read.
+HANDOFF    := $(ROOT)/build/handoff
+VIEW_WORK  := $(ROOT)/build/views
+VIEW_SDC   := $(VIEW_WORK)/$(TOP)_views.sdc
+VIEW_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
 
-handoff: $(HANDOFF)/$(TOP).lef
+# A script in the flow's environment on the final layout, its log, and
+# further settings
+view_run = $(ORFS) FLOW_VARIANT=eco LOG_DIR=$(VIEW_WORK) REPORTS_DIR=$(VIEW_WORK) $(3) \
+  run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -20 $(VIEW_WORK)/$(2).log; false; }
 
-$(HANDOFF)/$(TOP).lef: $(ECO_RESULTS)/6_final.odb $(ROOT)/flow/abstract.tcl $(ROOT)/constraints/$(TOP)_func.sdc
-	mkdir -p $(HANDOFF) $(dir $(VIEW_SDC))
-	grep -v '^set_driving_cell' $(ROOT)/constraints/$(TOP)_func.sdc > $(VIEW_SDC)
-	VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) VIEW_LEF=0 $(ORFS) FLOW_VARIANT=eco CORNERS=fast \
-	  run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast
-	VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(HANDOFF) VIEW_LEF=1 $(ORFS) FLOW_VARIANT=eco CORNERS=slow \
-	  run RUN_SCRIPT=$(ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow
-	cp $(ECO_RESULTS)/6_final.gds  $(HANDOFF)/$(TOP).gds
-	cp $(ECO_RESULTS)/6_final.v    $(HANDOFF)/$(TOP).v
-	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp $(ROOT)/constraints/$(TOP)_func.sdc $(ROOT)/constraints/$(TOP)_shift.sdc $(HANDOFF)/
+handoff: $(VIEW_FILES)
+
+$(HANDOFF)/$(TOP)_slow.spef: $(ECO_RESULTS)/6_final.odb $(ROOT)/flow/extract.tcl
+	@mkdir -p $(HANDOFF) $(VIEW_WORK)
+	VIEW_DEF=$(ECO_RESULTS)/6_final.def VIEW_SPEF=$@ \
+	  $(call view_run,$(ROOT)/flow/extract.tcl,extract,OPENROAD_EXE=openroad NUM_CORES=1)
+
+$(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
+	cp $< $@
+
+$(VIEW_SDC): $(ROOT)/constraints/$(TOP)_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP).lef &: $(HANDOFF)/$(TOP)_slow.spef $(VIEW_SDC) $(ROOT)/flow/abstract.tcl
+	VIEW_CORNER=slow VIEW_SPEF=$< VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$(HANDOFF)/$(TOP)_slow.lib VIEW_LEF=$(HANDOFF)/$(TOP).lef \
+	  $(call view_run,$(ROOT)/flow/abstract.tcl,abstract_slow)
+
+$(HANDOFF)/$(TOP)_fast.lib: $(HANDOFF)/$(TOP)_fast.spef $(VIEW_SDC) $(ROOT)/flow/abstract.tcl
+	VIEW_CORNER=fast VIEW_SPEF=$< VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ VIEW_LEF= \
+	  $(call view_run,$(ROOT)/flow/abstract.tcl,abstract_fast)
+
+$(HANDOFF)/$(TOP).gds: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+$(HANDOFF)/$(TOP).v: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+# Each mode's constraints, written back from a session on the final layout
+# so that they stand without the project's helper script
+$(HANDOFF)/$(TOP)_%.sdc: $(ROOT)/constraints/$(TOP)_%.sdc $(HANDOFF)/$(TOP)_slow.spef $(ROOT)/flow/handoff_sdc.tcl
+	VIEW_MODE_SDC=$< VIEW_SPEF=$(HANDOFF)/$(TOP)_slow.spef VIEW_OUT_SDC=$@ \
+	  $(call view_run,$(ROOT)/flow/handoff_sdc.tcl,sdc_$*)
+
+# The LEF against the final DEF, both Liberty views against the netlist's
+# ports, and the slow view's port figures against a flat timing of the
+# routed netlist with the slow SPEF and the functional constraints, at every
+# port of VIEW_PORTS.
+VIEW_PORTS  := dfi_a_* dfi_b_* fab_a_* fab_b_* sch_* reg_*
+VIEW_TIMING := $(VIEW_WORK)/flat_timing.txt
+views-check: handoff
+	@rm -f $(VIEW_TIMING)
+	@status=0; \
+	VIEW_NETLIST=$(HANDOFF)/$(TOP).v VIEW_SPEF=$(HANDOFF)/$(TOP)_slow.spef VIEW_TIMING=$(VIEW_TIMING) \
+	VIEW_TIMING_SDC=$(ROOT)/constraints/$(TOP)_func.sdc VIEW_PORTS="$(VIEW_PORTS)" \
+	  $(call view_run,$(ROOT)/scripts/views_timing.tcl,views_timing) || status=1; \
+	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF)/$(TOP).lef --def $(ECO_RESULTS)/6_final.def \
+	  --netlist $(HANDOFF)/$(TOP).v --slow $(HANDOFF)/$(TOP)_slow.lib --fast $(HANDOFF)/$(TOP)_fast.lib \
+	  --sdc $(ROOT)/constraints/$(TOP)_func.sdc --timing $(VIEW_TIMING) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Layout picture
@@ -213,6 +269,15 @@ $(ROOT)/doc/layout.png: $(ECO_RESULTS)/6_final.odb $(ROOT)/scripts/layout_pictur
 	  openroad -no_init -no_splash -exit $(ROOT)/scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 	@test -s $@ || { tail $(BUILD)/picture.log; exit 1; }
 	convert $@ -colors 32 $@
+
+# ============================================================================
+# Unit picture
+# ============================================================================
+
+unit-picture: $(ROOT)/doc/placement_units.png
+
+$(ROOT)/doc/placement_units.png: $(ECO_RESULTS)/6_final.odb $(ROOT)/scripts/unit_picture.py
+	python3 $(ROOT)/scripts/unit_picture.py --def $(ECO_RESULTS)/6_final.def --out $@
 
 # ============================================================================
 # Checks
@@ -247,7 +312,8 @@ clock-report: $(ECO_RESULTS)/6_final.odb
 	done
 
 # Every stage from the checkout to the GDS, the ECO included, then the
-# sign-off command and the project's own checks on the final layout. Each
+# sign-off command, the project's own checks on the final layout, and the
+# hand-off views with their check. Each
 # part runs, and the target fails if any of them failed. SIGNOFF_ARGS passes
 # options to the command: --record writes the run's figures to
 # runs/signoff.csv, to be committed.
@@ -261,6 +327,7 @@ signoff: eco
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 versions:
