@@ -394,7 +394,7 @@ def check_scan(report, design, directions):
                 for instance, pin in readers(current):
                     if pin == "SI":
                         scan_loads.append(instance)
-                    elif re.match(r"(BUF|INV|HB)", master(instance)):
+                    elif re.match(r"(BUF|INV|CKINV|HB)", master(instance)):
                         pending.append(net_of.get((instance, "Y")))
             if len(scan_loads) > 1:
                 faults.append(f"chain {chain} forks after {length} flops")
