@@ -240,6 +240,7 @@ Wrapper                     Contents
 ``ecc_clock_gate``          ICGx1_ASAP7_75t_R, enable on ENA, ``scan_en`` on SE
 ``ecc_sync``                two flip-flops, cleared by the domain's synchronous reset
 ``ecc_reset_sync``          reset synchronizer of one domain (section 6.2)
+``ecc_reset_mux``           scan bypass of a domain reset, INVx1 and AO22x1 cells (section 6.2)
 =========================== ======================================================================
 
 The address hash matrix and the code constants are held once in the RTL package and once in the
@@ -396,6 +397,13 @@ flip-flop can go metastable on an assertion, and the second resolves it, so the 
 timed as an ordinary path from a flip-flop of its own clock. In ``scan_mode`` the domain reset is
 the pin itself. The clock must run while its reset is low.
 
+The scan bypass is a multiplexer built from kit cells behind ``ecc_reset_mux`` (two inverters
+and an AO22), as the clock gates are built behind ``ecc_clock_gate``. Synthesis keeps it as
+written. Left to itself it mapped the core reset's bypass to an OA222 with the redundant term
+(pin or synchronized reset), through which the pin reached the reset tree even with
+``scan_mode`` at 0. With the cells kept, ``scan_mode`` at 0 cuts the pin's term, and the pin
+reaches its domain only through the synchronizer.
+
 6.3 Core reset
 --------------
 
@@ -486,36 +494,40 @@ load under an enable, such as queue entries, FIFO entries, held line data and co
 8.1 Outline
 -----------
 
-The outline is a rectangle 1.3 times as wide as tall, sized for 48% utilization. Utilization is
-the synthesized standard-cell area, with every flip-flop counted as a scan flip-flop, plus the
-macro area, over the core area. ``scripts/outline.py`` computes it from a synthesized netlist
-and writes ``flow/outline.mk``. The outline was computed from the first full synthesis and is
-derived below.
+The die is a rectangle 1.3 times as wide as tall, sized for 48% utilization of its core, which
+lies 2.16 um inside each edge of the die. Utilization is the synthesized standard-cell area, with
+every flip-flop counted as a scan flip-flop, plus the macro area, over the core area.
+``scripts/outline.py`` computes the outline from a synthesized netlist and writes
+``flow/outline.mk``. It rounds the die's height down to whole rows, so that utilization stays at
+48% or just above, and its width to the nearest site. The die may not exceed 35,300 um2.
 
-The RTL is frozen at commit 5ef52d6, and the outline with it. The frozen RTL synthesizes to
-48,268 cells and 9,497 um2 of standard cells, which gives 48.09% in the frozen outline. The
-script would size a core of 209.520 x 161.190 um for it, within 0.3 um of the frozen one, so the
-outline was kept.
+The RTL is frozen at commit 44dffc8, and the outline with it. The first frozen outline (commit
+5ef52d6) applied the ratio to the core and added the margins, so its die, 213.516 x 165.240 um,
+was only 1.292 times as wide as tall. The outline was derived again for the die, from the
+netlist of the current RTL, whose reset bypass is the only change since, and is given below.
 
 ================================= ==================================== =================
 Quantity                          Derivation                           Value
 ================================= ==================================== =================
 Macro area                        4 x 33.25 x 46.8 + 2 x 8.36 x 28     6,693 um2
-Standard-cell area                first synthesis                      9,488 um2
-Core area at 48%                  (6,693 + 9,488) / 0.48               33,710 um2
-Core height                       sqrt(33,710 / 1.3), 596 rows         160.920 um
-Core width                        1.3 x 160.920                        209.196 um
-Die                               core + 2.16 um on each side          213.516 x 165.240 um
-Utilization                       (6,693 + 9,488) / 33,664             48.07%
+Standard-cell area                synthesis of 44dffc8                 9,456 um2
+Core area at 48%                  (6,693 + 9,456) / 0.48               33,643 um2
+Die height                        609 rows of 0.27 um, rounded down    164.430 um
+Die width                         1.3 x 164.430, 3,959 sites           213.786 um
+Die area                          213.786 x 164.430                    35,153 um2
+Die ratio                         213.786 / 164.430                    1.3002
+Core                              die less 2.16 um on each side        209.466 x 160.110 um
+Utilization                       (6,693 + 9,456) / 33,538             48.15%
 Macro column height               2 x 46.8 + 28.0                      121.6 um
-Space above the south band        160.9 - 25                           135.9 um
-Left above the column             135.9 - 121.6                        14.3 um
-Logic width beside the columns    (209.2 - 2 x 33.25) / 2              71.3 um per half
+Space above the south band        160.1 - 25                           135.1 um
+Left above the column             135.1 - 121.6                        13.5 um
+Logic width beside the columns    (209.5 - 2 x 33.25) / 2              71.5 um per half
 ================================= ==================================== =================
 
-The floorplan of run r03 measures 48.15% after the scan swap. The macros take 20% of the core,
-so the standard cells fill about 35% of the rest. The 14.3 um above the macro columns hold the
-halos and the north band where it passes over the center.
+The floorplan of run r13 measures 48.19% after the scan swap. The floorplan check holds the die
+of the outline and of the layout to the ratio, within one site of width and one row of height.
+The macros take 20% of the core, so the standard cells fill about 35% of the rest. The 13.5 um
+above the macro columns hold the halos and the north band where it passes over the center.
 
 8.2 Placement
 -------------
@@ -596,26 +608,68 @@ their size, and the worst drop lies on them: 2.00% on VDD and 2.65% on VSS in ru
 10 Size
 =======
 
-The stated size is about 52,000 placed cells plus the six macros. It rested on an estimate of
-34,000 synthesized cells and 30 to 40% growth in placement. The first synthesis of the block is
-summarized below.
+The planned size is about 48,000 synthesized cells and 65,000 placed cells, plus the six macros.
+The first estimate, about 52,000 placed cells, rested on 34,000 synthesized cells and 30 to 40%
+growth in layout. The first full synthesis gave 48,745 cells, and ``DECODE_LANES = 4`` is fixed by
+the throughput target, so the plan follows the synthesized block. The size limit of the
+sign-off (104,000 cells, of which the synthesized netlist may reach 1.5 times) is a ceiling, set
+at twice the estimate because synthesis settings alone move the count by half. It does not state
+the planned size.
 
-=================================== ============
-Kind                                Cells
-=================================== ============
-Flip-flops                          16,315
-Clock gates                         134
-Logic, buffers and inverters        32,257
-Tie cells                           33
-Macros                              6
-Total                               48,745
-=================================== ============
+The synthesized netlist of the frozen RTL holds the cells below.
 
-After placement the block holds 59,724 cells (run r03, tap cells and the six macros included),
-which is about 15% over the stated size. Run r03 places a netlist of 48,413 cells, which differs
-from the first only in the registered read data of the error logs, and floorplan and placement
-add 11,311 cells to it (23%), 2,752 of them tap and end cap cells. The gap therefore lies in
-synthesis. The cells of one subchannel, synthesized alone in both builds, are listed below.
+=================================== ============ ============
+Kind                                Cells        Area, um2
+=================================== ============ ============
+Flip-flops                          16,381       4,777
+Clock gates                         134          35
+Buffers and inverters               8,923        395
+Other logic                         22,231       3,054
+Tie cells                           33           1
+Macros                              6            6,693
+Total                               47,708       14,955
+=================================== ============ ============
+
+Layout adds taps, port buffers, repair, the clock tree and hold cells. The next table counts the
+placed cells of run r13 by kind at each saved stage (``make size-report``). Logic is the
+synthesized netlist's own cells, and repair is the buffers and rebuilt gates of design and setup
+repair. Filler and decap cells are not counted.
+
+================= ======== ====== ===== ====== ====== ======= ====== ========
+Stage             Logic    Taps   Ties  Clock  Ports  Repair  Hold   Placed
+================= ======== ====== ===== ====== ====== ======= ====== ========
+Synthesized       47,708   0      0     0      0      0       0      47,708
+Floorplan         47,672   3,668  38    0      0      41      2      51,421
+Placement         47,543   3,668  4     0      2,669  5,359   0      59,243
+Clock tree        47,364   3,668  4     750    2,669  4,867   3,056  62,378
+Global route      47,362   3,668  4     750    2,669  4,907   4,727  64,087
+Detailed route    47,362   3,668  4     750    2,669  4,907   4,727  64,087
+ECO               47,362   3,668  4     750    2,670  4,907   5,600  64,961
+================= ======== ====== ===== ====== ====== ======= ====== ========
+
+Every signal port gets a buffer, which gives the 2,669 port buffers. Repair adds most of its
+cells at placement, where long nets across the halves get buffers, and rebuilds some of them
+after the tree. Layout removes 346 synthesized cells (199 buffers and inverters, 33 tie cells and
+114 other gates), so the final layout holds 47,708 + 17,599 - 346 = 64,961 placed cells.
+
+Hold repair pads paths whose launch and capture clocks arrive far apart. Each hold cell is
+counted once, by the first class below that its chain of delay cells and buffers reaches.
+
+============================================ ========== ============ ===========
+Endpoint class                               Hold cells Delay cells  End pins
+============================================ ========== ============ ===========
+Scan inputs (SI of a scan flip-flop)         1,160      952          900
+Memory inputs                                963        778          1,049
+Port registers (from an input, to an output) 3,025      1,983        1,329
+Register to register                         452        227          551
+All                                          5,600      3,940        3,829
+============================================ ========== ============ ===========
+
+The port registers take the most. The port budgets set a minimum delay of 0 at every input, so
+data from an input pin reaches its register before the clock has crossed the tree, and each such
+path is padded by about the insertion delay. The memories need about 50 ps of hold at every
+input. The synthesized netlist itself is larger than the first estimate. The cells of one subchannel,
+synthesized alone in both builds of the first RTL, are listed below.
 
 =================================================== ============ ============
 Unit                                                4 lanes      3 lanes
