@@ -198,7 +198,7 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 HANDOFF    := $(ROOT)/build/handoff
 VIEW_WORK  := $(ROOT)/build/views
 VIEW_SDC   := $(VIEW_WORK)/$(TOP)_views.sdc
-VIEW_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc _scan_chains.txt)
 
 # A script in the flow's environment on the final layout, its log, and
 # further settings
@@ -234,6 +234,11 @@ $(HANDOFF)/$(TOP).gds: $(ECO_RESULTS)/6_final.odb
 $(HANDOFF)/$(TOP).v: $(ECO_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.v $@
+
+# Chain, position from scan_in, and flip-flop, as stitched after placement
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(REPORTS)/scan_chains.txt $@
 
 # Each mode's constraints, written back from a session on the final layout
 # so that they stand without the project's helper script

@@ -30,14 +30,16 @@ size-report:
 # Worst paths of the final layout
 # ============================================================================
 
-# One session a corner, so that each sees its own libraries alone. Logs stay
-# out of the flow's folders.
+# One session a corner, so that each sees its own libraries alone, with the
+# hand-off parasitics, which are those of the sign-off timing. Logs stay out
+# of the flow's folders.
 worst_paths_run = PATHS_SDC=$(ROOT)/constraints/$(TOP)_func.sdc PATHS_FILE=$(ANALYSIS_DIR)/worst_paths.txt \
+  PATHS_SPEF=$(HANDOFF)/$(TOP)_$(1).spef \
   $(ORFS) FLOW_VARIANT=eco CORNERS=$(1) NUM_CORES=4 LOG_DIR=$(ANALYSIS_DIR)/logs \
   REPORTS_DIR=$(ANALYSIS_DIR)/logs OBJECTS_DIR=$(ANALYSIS_DIR)/logs \
   run RUN_SCRIPT=$(ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$(1)
 
-worst-paths:
+worst-paths: handoff
 	@mkdir -p $(ANALYSIS_DIR)/logs
 	@test -f $(ECO_RESULTS)/6_final.odb || { echo "worst paths: no $(ECO_RESULTS)/6_final.odb"; exit 1; }
 	@{ echo "Written by make worst-paths (scripts/worst_paths.tcl), one session a corner:"; \

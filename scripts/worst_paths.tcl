@@ -10,7 +10,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set corner $::env(CORNERS)
-set spef   $::env(RESULTS_DIR)/6_final.spef
+set spef   $::env(PATHS_SPEF)
 if {![file exists $spef]} {
   error "worst_paths: no parasitics at $spef"
 }
@@ -179,8 +179,8 @@ foreach row $rows {
 puts $out ""
 puts $out "Libraries:  [lmap file $::env([string toupper $corner]_LIB_FILES) { file tail $file }]"
 puts $out "Parasitics: $spef"
-puts $out "            from the final report of the eco variant (extract_parasitics with"
-puts $out "            [file tail $::env(RCX_RULES)], one process corner), the same RC at SS and FF"
+puts $out "            the hand-off extraction of the final layout ([file tail $::env(RCX_RULES)],"
+puts $out "            one process corner), the same RC at SS and FF"
 puts $out "Commands:"
 foreach command [concat $session [list $query]] {
   puts $out "  $command"
