@@ -502,23 +502,13 @@ module buddleia_ecc_tb;
         value = {24'b0, model_wr_map[s][39:32]};
         mask  = 32'h0000_00FF;
       end
-      8'h10: begin
-        value = {16'b0, model_threshold[s]};
-        mask  = 32'h0000_FFFF;
-      end
+      8'h10: value = {16'b0, model_threshold[s]};
       8'h14: begin
         for (int d = 0; d < 10; d++)
           value[d] = (model_threshold[s] != 0) && (model_dev_count[s][d] >= model_threshold[s]);
-        mask = 32'h0000_03FF;
       end
-      8'h18: begin
-        value = {16'b0, model_uncorr[s]};
-        mask  = 32'h0000_FFFF;
-      end
-      8'h1C: begin
-        value = {16'b0, model_addr_err[s]};
-        mask  = 32'h0000_FFFF;
-      end
+      8'h18: value = {16'b0, model_uncorr[s]};
+      8'h1C: value = {16'b0, model_addr_err[s]};
       8'h20: begin
         value = {7'b0, model_log_merge[s], model_log_tag[s], model_log_mask[s], 1'b0, model_log_device[s],
                  model_log_class[s], model_log_valid[s]};
@@ -538,15 +528,10 @@ module buddleia_ecc_tb;
         value = '0;
         mask  = 32'h0000_00FF;
       end
-      8'h2C: begin
-        value = {26'b0, model_collision_slot[s]};
-        mask  = 32'h0000_003F;
-      end
+      8'h2C: value = {26'b0, model_collision_slot[s]};
       default: begin
-        if (offset >= 8'h40 && offset <= 8'h64 && offset[1:0] == 2'b00) begin
+        if (offset >= 8'h40 && offset <= 8'h64 && offset[1:0] == 2'b00)
           value = {16'b0, model_dev_count[s][(offset - 8'h40) / 4]};
-          mask  = 32'h0000_FFFF;
-        end
       end
     endcase
   endfunction
@@ -1517,6 +1502,31 @@ module buddleia_ecc_tb;
       check_register(base + 12'h040 + 12'(4 * d));
   endtask
 
+  // Counters by index: DEV_COUNT[0] to [9], then UNCORR_COUNT and ADDR_ERR_COUNT
+  function automatic logic [11:0] counter_address(input int s, input int index);
+    logic [11:0] base;
+    base = (s == 0) ? 12'h100 : 12'h200;
+    if (index < 10)
+      return base + 12'h040 + 12'(4 * index);
+    return base + ((index == 10) ? 12'h018 : 12'h01C);
+  endfunction
+
+  function automatic logic [15:0] model_counter(input int s, input int index);
+    if (index < 10)
+      return model_dev_count[s][index];
+    return (index == 10) ? model_uncorr[s] : model_addr_err[s];
+  endfunction
+
+  task automatic write_counters(input int s, input logic [31:0] value);
+    for (int index = 0; index < 12; index++)
+      register_write(counter_address(s, index), value);
+  endtask
+
+  task automatic check_counters(input int s);
+    for (int index = 0; index < 12; index++)
+      check_register(counter_address(s, index));
+  endtask
+
   task automatic check_irq();
     repeat (6) @(posedge clk_reg);
     #(reg_period_ns / 4.0);
@@ -1841,7 +1851,8 @@ module buddleia_ecc_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // errors: corrected, misdirected, uncorrectable, poisoned and failed lines
+  // errors: corrected, misdirected, uncorrectable, poisoned and failed lines,
+  // collisions and overruns, then every event bit cleared alone
   // --------------------------------------------------------------------------
   function automatic void inject_unexpected(input int s, input int arrival, input bit lone);
     command_t command;
@@ -1870,6 +1881,13 @@ module buddleia_ecc_tb;
     logic [31:0] poisoned [2][$];
     logic [31:0] clean    [2][$];
     command_t    command;
+    command_t    first;
+    command_t    second;
+    logic [5:0]  collision_slots [4];
+    logic [5:0]  slot;
+    logic [5:0]  other;
+    int          collisions;
+    collision_slots = '{6'h2A, 6'h15, 6'h3F, 6'h00};
     start_run();
     register_write(12'h008, 32'h0000_3F3F);
 
@@ -2009,6 +2027,104 @@ module buddleia_ecc_tb;
     check_all_registers();
     check_irq();
     register_write(12'h004, 32'h0000_3F3F);
+    check_register(12'h004);
+    check_irq();
+
+    // A takes the slots in this order and B their complements, so that every bit of
+    // COLLISION_SLOT rises and falls on both. The last COLLISION event is left set.
+    phase("collisions on slots of alternating and full bit patterns");
+    foreach (collision_slots[round]) begin
+      collisions = count_collisions;
+      for (int s = 0; s < 2; s++) begin
+        slot = collision_slots[round] ^ ((s == 0) ? 6'h00 : 6'h3F);
+        do
+          other = allocate_slot(s);
+        while (other == slot);
+        first              = buffered_command(s, OP_WRITE, other, random32(), random512(), '1);
+        first.not_before   = cycle + 30;
+        second             = buffered_command(s, OP_WRITE, slot, random32(), random512(), random_enables());
+        second.force_issue = 1;
+        second.relative_to = first.id;
+        second.offset      = 1;
+        enqueue(s, first);
+        enqueue(s, second);
+      end
+      wait_idle();
+      if (count_collisions != collisions + 2)
+        fail($sformatf("testbench: %0d collisions in round %0d, 2 intended", count_collisions - collisions, round));
+      check_register(12'h004);
+      check_register(12'h12C);
+      check_register(12'h22C);
+      check_irq();
+      if (round < $size(collision_slots) - 1) begin
+        register_write(12'h004, 32'h0000_1010);
+        check_register(12'h004);
+        check_irq();
+      end
+    end
+
+    phase("a stall beyond the rule on both subchannels");
+    for (int s = 0; s < 2; s++) begin
+      ready_mode[s] = 2;
+      stall_from[s] = cycle + 60 + 5 * s;
+      stall_to[s]   = stall_from[s] + 24;
+      dropped[s]    = 0;
+    end
+    for (int i = 0; i < 60; i++)
+      for (int s = 0; s < 2; s++)
+        void'(queue_read(s, random32(), '0));
+    wait_idle();
+    for (int s = 0; s < 2; s++) begin
+      if (dropped[s] == 0)
+        fail($sformatf("testbench: a 24-cycle stall on %s dropped no line", subchannel_name(s)));
+      ready_mode[s] = 0;
+    end
+    check_register(12'h004);
+    check_register(12'h128);
+    check_register(12'h228);
+    check_irq();
+
+    // THRESHOLD at 1 on a cleared counter makes the next corrected line set the event.
+    phase("every event of both subchannels, then each bit cleared alone");
+    for (int s = 0; s < 2; s++) begin
+      base   = (s == 0) ? 12'h100 : 12'h200;
+      device = (s == 0) ? 6 : 1;
+      register_write(base + 12'h040 + 12'(4 * device), 32'h0000_0000);
+      register_write(base + 12'h010, 32'h0000_0001);
+      void'(queue_read(s, random32(), lane_error(random_below(8), device, random_nonzero())));
+      address = random32();
+      void'(queue_read(s, address, uncorrectable_pattern(s, address)));
+      address        = random32();
+      command        = new_command(s, OP_READ, address);
+      command.source = address ^ (32'h1 << random_below(32));
+      enqueue(s, command);
+      command      = new_command(s, OP_READ, random32());
+      command.lone = 1;
+      enqueue(s, command);
+    end
+    wait_idle();
+    for (int s = 0; s < 2; s++) begin
+      if (model_events[s] != 6'h3F)
+        fail($sformatf("testbench: events %02h of %s, all six intended", model_events[s], subchannel_name(s)));
+      register_write(((s == 0) ? 12'h100 : 12'h200) + 12'h010, 32'h0000_0000);
+    end
+    check_register(12'h004);
+    check_irq();
+    for (int b = 0; b < 14; b++) begin
+      if (b == 6 || b == 7)
+        continue;
+      register_write(12'h008, 32'h1 << b);
+      check_irq();
+      register_write(12'h004, {18'b0, ~model_events[1], 2'b0, ~model_events[0]});
+      check_register(12'h004);
+      check_irq();
+      register_write(12'h008, 32'h0000_3F3F & ~(32'h1 << b));
+      check_irq();
+      register_write(12'h004, 32'h1 << b);
+      check_register(12'h004);
+      check_irq();
+    end
+    register_write(12'h008, 32'h0000_3F3F);
     check_register(12'h004);
     check_irq();
   endtask
@@ -2624,6 +2740,28 @@ module buddleia_ecc_tb;
   // registers: map, fields, maps in traffic, counters, interrupts, log, writes
   // racing counter updates
   // --------------------------------------------------------------------------
+  // One line for each counter of a subchannel: a corrected line on every device in
+  // either order, an uncorrectable line and a misdirected read. Maps must be identity.
+  function automatic void queue_counter_lines(input int s, input bit descending);
+    logic [31:0] address;
+    command_t    command;
+    for (int i = 0; i < 10; i++)
+      void'(queue_read(s, random32(), lane_error(random_below(8), descending ? 9 - i : i, random_nonzero())));
+    address = random32();
+    void'(queue_read(s, address, uncorrectable_pattern(s, address)));
+    address        = random32();
+    command        = new_command(s, OP_READ, address);
+    command.source = address ^ (32'h1 << random_below(32));
+    enqueue(s, command);
+  endfunction
+
+  function automatic void expect_counters(input int s, input logic [15:0] value);
+    for (int index = 0; index < 12; index++)
+      if (model_counter(s, index) != value)
+        fail($sformatf("testbench: counter 0x%03h of the model at 0x%04h, the lines were meant to bring it to 0x%04h",
+                       counter_address(s, index), model_counter(s, index), value));
+  endfunction
+
   // The write lands after reg_req rises and at least two clk_reg periods before reg_ack
   // rises, because the acknowledge passes both flip-flops of its synchronizer before the
   // clk_reg side registers it. Lines that arrive after that add to the written value,
@@ -2679,6 +2817,9 @@ module buddleia_ecc_tb;
   task automatic test_registers();
     logic [11:0]  unlisted [16];
     logic [11:0]  base;
+    logic [31:0]  patterns [4];
+    logic [31:0]  event_mask;
+    int           device;
     logic [31:0]  value;
     logic [39:0]  permutation [2];
     logic [39:0]  map;
@@ -2686,6 +2827,7 @@ module buddleia_ecc_tb;
     logic [31:0]  written [2][$];
     logic [639:0] flip;
     command_t     command;
+    patterns = '{32'h0000_AAAA, 32'h0000_5555, 32'h0000_0000, 32'hFFFF_FFFF};
     start_run();
     phase("reset values");
     check_all_registers();
@@ -2814,37 +2956,120 @@ module buddleia_ecc_tb;
     check_register(12'h118);
     check_register(12'h11C);
 
+    phase("THRESHOLD written with full patterns");
+    for (int s = 0; s < 2; s++) begin
+      base = (s == 0) ? 12'h100 : 12'h200;
+      foreach (patterns[i]) begin
+        register_write(base + 12'h010, patterns[i]);
+        check_register(base + 12'h010);
+      end
+    end
+
+    // THRESHOLD is left at 0xFFFF, so every device reaches it, and no write may set the event.
+    phase("counters written to all ones and read back");
+    register_write(12'h004, 32'h0000_3F3F);
+    for (int s = 0; s < 2; s++) begin
+      base = (s == 0) ? 12'h100 : 12'h200;
+      for (int index = 0; index < 12; index++) begin
+        register_write(counter_address(s, index), 32'hFFFF_FFFF);
+        check_register(counter_address(s, index));
+      end
+      check_register(base + 12'h014);
+    end
+    check_register(12'h004);
+
+    phase("counters counted on from 0x7FFF");
+    clear_logs();
+    for (int s = 0; s < 2; s++) begin
+      write_counters(s, 32'h0000_7FFF);
+      queue_counter_lines(s, 1);
+    end
+    wait_idle();
+    for (int s = 0; s < 2; s++) begin
+      expect_counters(s, 16'h8000);
+      check_counters(s);
+      check_register(((s == 0) ? 12'h100 : 12'h200) + 12'h014);
+    end
+    check_register(12'h004);
+    check_logs();
+
+    // With THRESHOLD at 0xFFFF the line that saturates a device sets the event, and so
+    // does every later line on it.
+    phase("counters counted from 0xFFFE to saturation");
+    register_write(12'h004, 32'h0000_3F3F);
+    for (int s = 0; s < 2; s++) begin
+      write_counters(s, 32'h0000_FFFE);
+      check_register(((s == 0) ? 12'h100 : 12'h200) + 12'h014);
+      queue_counter_lines(s, 0);
+    end
+    wait_idle();
+    for (int s = 0; s < 2; s++) begin
+      expect_counters(s, 16'hFFFF);
+      check_counters(s);
+      check_register(((s == 0) ? 12'h100 : 12'h200) + 12'h014);
+    end
+    check_register(12'h004);
+    check_logs();
+    register_write(12'h004, 32'h0000_0101);
+    check_register(12'h004);
+    for (int s = 0; s < 2; s++)
+      queue_counter_lines(s, 1);
+    wait_idle();
+    for (int s = 0; s < 2; s++) begin
+      expect_counters(s, 16'hFFFF);
+      check_counters(s);
+    end
+    check_register(12'h004);
+    clear_logs();
+
+    phase("counters and THRESHOLD cleared");
+    for (int s = 0; s < 2; s++) begin
+      base = (s == 0) ? 12'h100 : 12'h200;
+      write_counters(s, 32'h0000_0000);
+      check_counts(s);
+      register_write(base + 12'h010, 32'hFFFF_0000);
+      check_register(base + 12'h010);
+    end
+
+    // Each subchannel on a device of its own, with the counter cleared first so that
+    // the third line is the one that reaches THRESHOLD.
     phase("threshold, THRESHOLD_HIT, reg_irq and W1C");
-    register_write(12'h008, 32'h0000_0100);
-    register_write(12'h210, 32'h0000_0003);
-    for (int i = 0; i < 2; i++)
-      void'(queue_read(1, random32(), device_failure(7)));
-    wait_idle();
-    check_register(12'h004);
-    check_register(12'h214);
-    check_irq();
-    void'(queue_read(1, random32(), lane_error(5, 7, 8'h81)));
-    wait_idle();
-    check_register(12'h004);
-    check_register(12'h214);
-    check_irq();
-    register_write(12'h004, 32'h0000_0000);
-    check_register(12'h004);
-    check_irq();
-    register_write(12'h004, 32'h0000_0100);
-    check_register(12'h004);
-    check_register(12'h214);
-    check_irq();
-    register_write(12'h25C, 32'h0000_0000);
-    check_register(12'h214);
-    register_write(12'h25C, 32'h0000_0002);
-    void'(queue_read(1, random32(), device_failure(7)));
-    wait_idle();
-    check_register(12'h004);
-    check_register(12'h25C);
-    check_irq();
-    register_write(12'h210, 32'h0000_0000);
-    check_register(12'h214);
+    for (int s = 0; s < 2; s++) begin
+      base       = (s == 0) ? 12'h100 : 12'h200;
+      device     = (s == 0) ? 4 : 7;
+      event_mask = 32'h1 << (8 * s);
+      register_write(12'h008, event_mask);
+      register_write(base + 12'h040 + 12'(4 * device), 32'h0000_0000);
+      register_write(base + 12'h010, 32'h0000_0003);
+      for (int i = 0; i < 2; i++)
+        void'(queue_read(s, random32(), device_failure(device)));
+      wait_idle();
+      check_register(12'h004);
+      check_register(base + 12'h014);
+      check_irq();
+      void'(queue_read(s, random32(), lane_error(5, device, 8'h81)));
+      wait_idle();
+      check_register(12'h004);
+      check_register(base + 12'h014);
+      check_irq();
+      register_write(12'h004, 32'h0000_0000);
+      check_register(12'h004);
+      check_irq();
+      register_write(12'h004, event_mask);
+      check_register(12'h004);
+      check_register(base + 12'h014);
+      check_irq();
+      register_write(base + 12'h040 + 12'(4 * device), 32'h0000_0000);
+      check_register(base + 12'h014);
+      register_write(base + 12'h040 + 12'(4 * device), 32'h0000_0002);
+      void'(queue_read(s, random32(), device_failure(device)));
+      wait_idle();
+      check_register(12'h004);
+      check_register(base + 12'h040 + 12'(4 * device));
+      check_irq();
+      register_write(base + 12'h010, 32'h0000_0000);
+      check_register(base + 12'h014);
+    end
 
     phase("log capture and clear");
     clear_logs();
@@ -3211,7 +3436,7 @@ module buddleia_ecc_tb;
     phy_latency    = 16;
     merge_latency  = 10;
     write_latency  = 6;
-    cycle_limit    = 60000;
+    cycle_limit    = 100000;
     random_source::start(32'(seed));
 
     cycle             = 0;
