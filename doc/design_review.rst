@@ -57,8 +57,9 @@ runs are named as in the specification, section 11, and pass in both builds.
    * - R6
      - 196 x 151 um is 29,596 um2, not 31,700 um2 (51.4% utilization).
      - low
-     - The outline is set from the first synthesis, 209.196 x 160.920 um (33,664 um2) at 48.07%.
-     - first synthesis (48,745 cells), floorplan check at 48.15% in run r03
+     - The outline is set from the synthesized netlist: a die of 213.786 x 164.430 um
+       (35,153 um2, ratio 1.3) around a core of 209.466 x 160.110 um at 48.15%.
+     - floorplan check of the die ratio and of 48.19% utilization in run r13
    * - R7
      - With one device failed, a read misdirected by one address bit miscorrected two codewords
        to other devices in about 1 read in 800 and returned them without poison.
@@ -89,11 +90,11 @@ runs are named as in the specification, section 11, and pass in both builds.
      - Reset assertion reached synchronous-reset flip-flops unaligned to the clock, so outputs
        such as ``fab_<s>_rd_valid`` and ``fab_<s>_rd_poison`` could disagree for a cycle.
      - medium
-     - Two ordinary flip-flops after each reset synchronizer. Open: synthesis builds the scan
-       bypass after them as one complex gate with a redundant term, through which
-       ``rst_core_n`` still reaches the reset tree structurally, though not logically, while
-       ``scan_mode`` is 0. It is listed as a crossing that sign-off does not verify.
-     - resets run, four-state reset check of the routed netlist in runs r09 and r12
+     - Two ordinary flip-flops after each reset synchronizer. The scan bypass after them is a
+       multiplexer of kit cells behind ``ecc_reset_mux``, which synthesis keeps, so that
+       ``scan_mode`` at 0 cuts the pin from the reset tree.
+     - resets run, four-state reset check of the routed netlist in runs r09 to r13, crossings
+       check of run r13 (both reset pins verified as resets)
    * - R12
      - A core reset after the acknowledge could make the core repeat an acknowledged register
        access.

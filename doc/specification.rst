@@ -595,15 +595,15 @@ The macro power used for the analysis is an estimate: each macro draws the figur
 the internal power that its Liberty view gives at the workload's activity.
 
 ===================== ======== ========== ==================== ==============================
-Macro                 Count    Stated     Stated, total        With Liberty power, run r12
+Macro                 Count    Stated     Stated, total        With Liberty power, run r13
 ===================== ======== ========== ==================== ==============================
 fakeram7_64x256       4        4 mW       16 mW                7.1 mW each
 fakeregfile_64x64     2        1.5 mW     3 mW                 7.4 mW each
 ===================== ======== ========== ==================== ==============================
 
-The macros draw about 43 mW of the block's 74 mW in run r12, in the center columns. Standard-cell
+The macros draw about 43 mW of the block's 73 mW in run r13, in the center columns. Standard-cell
 power comes from the activity of the workload run. The register files draw the most current for
-their size, and the worst drop lies on them: 2.00% on VDD and 2.65% on VSS in run r12.
+their size, and the worst drop lies on them: 1.99% on VDD and 2.65% on VSS in run r13.
 
 10 Size
 =======
@@ -739,7 +739,16 @@ without reset that every MERGE loads again from the first stage before it is rea
 during the reset reaches no output: the mutant is equivalent to the design, and no test can
 catch it.
 
-The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r12 a scan shift
+The bench runs reach 99.67% of the RTL's lines and 95.98% of its branches, as the sign-off
+command measures them. ``make toggle-coverage`` builds the bench with toggle counters and runs
+every bench run. It counts a named bit of the RTL as covered once it has both risen and fallen,
+and 25,411 of 25,533 bits (99.5%) are. The bits left are the scan ports, which do not move in
+functional mode, the constant bits of the ID register and of unused status bits, and a few that
+never change (the constant upper bits of each encode lane's poison pattern, the upper batch bit
+and mask bits of the line classification, which has two batches in the 4-lane build, and the top
+bit of the return FIFO's count, which never reaches 8).
+
+The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r13 a scan shift
 simulation through every chain (32 chains, 16,377 flip-flops) and a four-state simulation in
 which no control output may be unknown after reset both pass. The sign-off command also runs the
 bench on the synthesized and the routed netlist from random starts.

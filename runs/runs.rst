@@ -50,6 +50,7 @@ r09_double_m8_mesh           sign-off    +37.9    0        +10.0   0.100 (1)    
 r10_memory_m5_straps         ECO, GDS    --       --       --      --           --       --         --
 r11_memory_grid_delay_cells  ECO, GDS    +38.9    0        +9.0    0.100 (3)    0 / --   11,016     70,782
 r12_clock_group_chains       sign-off    +58.0    0        +9.2    0.0995 (0)   0 / 0    10,673     65,527
+r13_die_ratio_reset_mux      sign-off    +38.1    0        +9.4    0.0993 (7)   0 / 0    10,623     64,961
 ===========================  ==========  =======  =======  ======  ===========  =======  =========  ======
 
 2 Synthesis
@@ -58,20 +59,21 @@ r12_clock_group_chains       sign-off    +58.0    0        +9.2    0.0995 (0)   
 Runs r01 and r02 share the first full-size synthesis (RTL of commit ff8430e),
 from which the outline of ``flow/outline.mk`` was computed. Run r03 takes the
 RTL of commit 08abac7, which registers the error logs' read data, r07 that of
-commit 0737707 and r08 that of commit 5ef52d6. Runs r04 to r06 were
+commit 0737707, r08 to r12 that of commit 5ef52d6, and r13 that of commit
+44dffc8, whose reset bypass is a kept multiplexer. Runs r04 to r06 were
 synthesized again from the RTL as it stood before commit fcf2c74, and their
 netlist was not counted. The cell counts of the netlists follow, with the
 flip-flops counted before the scan swap and areas from the cells' LEF sizes.
 
-======================  ==================  ==================  ==================  ==================
-Kind                    r01, r02            r03                 r07                 r08
-======================  ==================  ==================  ==================  ==================
-Flip-flops              16,315 (4,757.8)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)
-Clock gates             134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)
-Tie cells               33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)
-Buffers and inverters   9,574 (422.6)       9,178 (404.9)       11,148 (500.6)      9,016 (399.0)
-Other logic             22,683 (3,082.0)    22,681 (3,090.8)    22,865 (3,090.9)    22,698 (3,090.4)
-Macros                  6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)
-Logic cells             32,257              31,859              34,013              31,714
-All cells               48,745 (14,991.6)   48,413 (15,001.9)   50,567 (15,097.8)   48,268 (14,995.7)
-======================  ==================  ==================  ==================  ==================
+======================  ==================  ==================  ==================  ==================  ==================
+Kind                    r01, r02            r03                 r07                 r08                 r13
+======================  ==================  ==================  ==================  ==================  ==================
+Flip-flops              16,315 (4,757.8)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)
+Clock gates             134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)
+Tie cells               33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)
+Buffers and inverters   9,574 (422.6)       9,178 (404.9)       11,148 (500.6)      9,016 (399.0)       8,923 (394.9)
+Other logic             22,683 (3,082.0)    22,681 (3,090.8)    22,865 (3,090.9)    22,698 (3,090.4)    22,231 (3,053.5)
+Macros                  6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)
+Logic cells             32,257              31,859              34,013              31,714              31,154
+All cells               48,745 (14,991.6)   48,413 (15,001.9)   50,567 (15,097.8)   48,268 (14,995.7)   47,708 (14,954.6)
+======================  ==================  ==================  ==================  ==================  ==================

@@ -1,0 +1,221 @@
+.. ============================================================================
+.. integration.rst   hand-off views and integration data of buddleia_ecc
+.. ============================================================================
+
+==================================
+Buddleia-ECC integration datasheet
+==================================
+
+1 Block
+=======
+
+``buddleia_ecc`` is a flat hard macro in the ASAP7 kit. It holds the chipkill ECC data path of
+one DDR5 channel, its six SRAM macros and its scan chains, and runs at 1.0625 GHz on
+``clk_core``. The ports, handshakes, latencies and registers are specified in the Buddleia-ECC
+interface specification, and the design in the Buddleia-ECC specification. The figures below
+come from layout run r13 and its sign-off run, unless a row names another source.
+
+======================= ==============================================
+Item                    Value
+======================= ==============================================
+Die                     213.786 x 164.430 um (35,153 um2)
+Core                    209.466 x 160.110 um, 2.16 um inside the die
+Rows                    593 rows of 0.27 um
+Placed cells            64,961 and six macros
+Supply                  0.7 V typical, one supply pair (VDD, VSS)
+Clocks                  ``clk_core`` 941 ps, ``clk_reg`` 10 ns
+Signal layers           M2 to M7
+Supply layers           M1, M2, M5, M6, M8, M9
+======================= ==============================================
+
+2 Views
+=======
+
+``make handoff`` builds every view from the final layout into ``build/handoff/``. The GDS,
+netlist and SPEF are not kept in the repository. The views and their sources are listed below.
+
+================================= ==================================================================
+View                              Made from
+================================= ==================================================================
+``buddleia_ecc.gds``              final layout, merged with the kit's cell and macro layouts
+``buddleia_ecc.lef``              abstract of the final layout, pins and supply straps as drawn
+``buddleia_ecc_slow.lib``         timing model at SS (0.63 V, 100 C), functional mode
+``buddleia_ecc_fast.lib``         timing model at FF (0.77 V, 0 C), functional mode
+``buddleia_ecc.v``                netlist of the final layout, without fill and tap cells
+``buddleia_ecc_slow.spef``        parasitics for the slow corner
+``buddleia_ecc_fast.spef``        parasitics for the fast corner
+``buddleia_ecc_func.sdc``         functional-mode constraints, resolved on the final layout
+``buddleia_ecc_shift.sdc``        shift-mode constraints, resolved on the final layout
+``buddleia_ecc_scan_chains.txt``  chain, position from ``scan_in`` and flip-flop of every stage
+================================= ==================================================================
+
+Each timing model is written in a session with only its own corner's libraries and parasitics
+loaded, from the functional constraints without their driving cells. The models therefore
+carry the clock tree's insertion delay from the clock pin, no source latency, and no driving
+cell on the clock. The kit has one set of extraction rules, so the slow and fast SPEF are one
+extraction of the final layout, the one that the sign-off timing uses at every corner.
+
+``make views-check`` holds the views to the layout. The LEF must match the final DEF in size,
+pin names, layers, edges and shapes. Both models must carry every port of the netlist with its
+direction and width. At SS the setup and clock-to-output figures of every port of the DFI,
+fabric, scheduler and register interfaces must agree with a flat timing of the routed netlist
+within 1% of the port's clock period, and the FF figures must lie below the SS ones.
+
+3 Pins and layers
+=================
+
+3.1 Signal pins
+---------------
+
+Signal pins lie on the die edge, on the layers listed below. DFI pins are ordered by nibble
+lane, so that the bits of one device lie together, with subchannel A west of the center line and
+B east of it. The same holds for the fabric pins.
+
+======= ================================================== ======= ========
+Edge    Ports                                              Pins    Layer
+======= ================================================== ======= ========
+South   ``dfi_a_*``, ``dfi_b_*``                           1,284   M5
+North   ``fab_a_*``, ``fab_b_*``                           1,130   M5
+West    ``sch_*``, ``reg_*``, ``clk_*``, ``rst_*``         198     M4
+East    ``scan_*``                                         66      M4
+======= ================================================== ======= ========
+
+Every signal port has a buffer inside the block, next to its pin. The block's signal wiring
+uses M2 to M7, and the LEF obstructs M1 to M9 over the whole die, apart from the pins. The parent
+must not route over the block on any layer.
+
+3.2 Supply pins
+---------------
+
+The supply pins are the block's M9 straps, 1.6 um wide and 21.6 um apart for each net, running
+north to south over the core from y = 2.151 um to y = 162.279 um. VDD has 9 straps, the first
+with its left edge at x = 16.76 um, and VSS has 10, the first at x = 5.96 um. The M9 straps sit
+on an M8 mesh, which joins the M6 and M5 straps of the standard cells and the memories' own M5
+grid.
+
+The parent connects its grid to every strap of both nets. A parent grid on M9 continues the
+block's straps in line across the block's edge, or a parent grid above the kit's metal stack
+drops onto the straps along their whole length. The static drop limit of the block, 3% of the
+supply, is measured from its M9 pins, so the parent's own drop up to those pins adds to it.
+
+4 Power and static drop
+=======================
+
+The power and drop figures of the sign-off run are given below. They are estimates, because the
+memories have typical-only views. The analysis adds the stated macro power to what their Liberty
+views give, at the typical corner (0.7 V) and on the bench's full-rate workload.
+
+=============================== ============ ==================================================
+Figure                          Value        Note
+=============================== ============ ==================================================
+fakeram7_64x256 power           4 mW each    stated figure, added to its Liberty power
+fakeregfile_64x64 power         1.5 mW each  stated figure, added to its Liberty power
+Block power                     73.4 mW      typical corner, full-rate workload
+Static drop, VDD                1.99%        limit 3% (21 mV), from the M9 pins
+Static drop, VSS                2.65%        limit 3% (21 mV), from the M9 pins
+=============================== ============ ==================================================
+
+The worst drop lies on the register files in the center of the die, which draw the most current
+for their size.
+
+5 Clocks
+========
+
+Both clock pins are on the west edge. ``clk_core`` and ``clk_reg`` are asynchronous to each
+other, and every path between them is a listed crossing. The insertion delay below is taken
+from the clock pin to the register clock pins, as late arrivals at the register clock pins with
+the final parasitics, the derates of the functional constraints and a BUFx4_ASAP7_75t_L
+driving the pin (``make clock-report``).
+
+========== ======= ========== ========== ========== =========== ======================
+Clock      Corner  Registers  Mean       Spread     Port regs   Port regs off mean
+========== ======= ========== ========== ========== =========== ======================
+clk_core   SS      16,300     401.0 ps   49.3 ps    2,605       at most 17.2 ps
+clk_core   FF      16,300     216.7 ps   27.1 ps    2,605       at most 9.5 ps
+clk_reg    SS      87         177.8 ps   4.4 ps     81          at most 3.4 ps
+clk_reg    FF      87         90.6 ps    3.2 ps     81          at most 2.1 ps
+========== ======= ========== ========== ========== =========== ======================
+
+Port registers are those that start or end a path at a data port. They lie within 5% of the
+period (47 ps) of the mean arrival, so the port budgets of the interface specification hold at
+every pin. The timing models carry the tree without a driving cell: at the clock pin of
+``clk_core`` their insertion delay is 371.5 ps (rise) and 385.3 ps (fall) at SS, and 205.2 ps and
+212.0 ps at FF. A parent that balances its own registers against the block should use the
+model's figures, or flat timing with the SPEF.
+
+6 Resets
+========
+
+Each domain has its own reset pin, active low. The rules below apply to both, and sections 7.1
+to 7.4 of the interface specification give the behavior of every port around a reset.
+
+- The reset is asserted asynchronously and released through a two-stage synchronizer. The
+  clock of the domain must run during the reset.
+- The pin must stay low for at least four cycles of its clock.
+- Between the fall of the pin and the start of the synchronized reset (at most three cycles)
+  the ports of the domain work normally, and whatever the core accepts then is lost.
+
+After a core reset, ``sch_<s>_cmd_ready`` is low until cycle 66 and high from cycle 67, where
+cycle 0 is the first ``clk_core`` cycle in which ``rst_core_n`` is sampled high.
+``fab_<s>_wr_ready`` is high from cycle 5. DFI read data is dropped during the reset and in
+cycles 0 to 64 after it, because the PHY still returns reads issued before the reset. The PHY
+must therefore return the first beat of every read within 64 ``clk_core`` cycles of the cycle in
+which its descriptor was accepted, and no earlier than the cycle after it (the PHY round-trip
+rule). The write buffer macros are not cleared by a reset, so the fabric must write both halves
+of a line again before a WRITE or MERGE names the slot.
+
+After a register-port reset, ``reg_irq`` follows the core status again from cycle 6 of
+``clk_reg``, and a ``reg_req`` that is high then starts a new access.
+
+7 MERGE and WRITE timing
+========================
+
+The scheduler places the DFI write cycles of each line from the fixed latencies below. X is the
+DFI write cycle of half 0, t the cycle in which a WRITE descriptor is accepted, and r cycle 0 of
+the read line of a MERGE, the first cycle of its data on ``dfi_<s>_rddata``.
+
+=============================== ==================== ==========================================
+Event                           Cycle                Note
+=============================== ==================== ==========================================
+WRITE half 0, half 1 on DFI     X = t+6, t+7         every build
+MERGE half 0, half 1 on DFI     X = r+10, r+11       every build
+``sch_<s>_free_valid`` pulse    X-2                  slot released, not for a discarded WRITE
+=============================== ==================== ==========================================
+
+Each line reserves its cycles X and X+1. A WRITE whose cycles are already reserved is discarded
+whole and raises COLLISION, and two WRITEs accepted in consecutive cycles always collide, so
+the scheduler spaces WRITEs at least two cycles apart. A MERGE never collides, because it
+reserves its cycles before any WRITE that could want them is accepted. The fabric writes both
+halves of a line before the scheduler issues its WRITE or MERGE.
+
+8 Scan
+======
+
+The block is full scan. Thirty-one chains run in ``clk_core`` and one in ``clk_reg``, and no
+chain crosses a domain. The scan flip-flops (SDFHx1 and its sizes) have only an inverted output,
+so each stage inverts the shifted data. The mode pins and chains are listed below.
+
+=============== ====================================================================
+Item            Value
+=============== ====================================================================
+``scan_en``     1 to shift, 0 to capture and in functional mode
+``scan_mode``   1 in every test mode, 0 in functional mode; bypasses the reset synchronizers
+``scan_in``     32 bits, one a chain, east edge
+``scan_out``    32 bits, one a chain, east edge
+Chains 0 to 30  ``clk_core``, 525 or 526 flip-flops each
+Chain 31        ``clk_reg``, 85 flip-flops
+Shift clock     100 MHz on both clocks, 3.0 ns of external delay in and out
+=============== ====================================================================
+
+``buddleia_ecc_scan_chains.txt`` gives the order of every chain, which test-pattern generation
+reads with the netlist. Every clock gate is open while ``scan_en`` is
+high. In ``scan_mode`` the domain resets follow the reset pins directly.
+
+9 Not checked
+=============
+
+The sign-off command ran the kit's DRC deck on 75 of the die's 374 windows, which it draws, and
+the rest of the die was not checked by the deck. LVS compares the pins and nets of the GDS with the database, without device extraction.
+The memories have typical-only views, so their timing carries twice the standard derate, and
+power and drop are estimates. No mixed-corner or on-chip-variation analysis beyond the flat
+derates of the constraints was run.
