@@ -553,6 +553,20 @@ macros obstruct M1 to M4 only, so wires that cross the center, such as B's comma
 configuration wires, use M5 to M7. Each macro keeps a channel on its pin side wide enough for the
 merge wiring, and halos elsewhere.
 
+The placed cells of run r13 are shown below by unit, in the same colours for both subchannels
+(``make unit-picture``). Logic takes the unit of the registers and macros that it drives, and
+cells that layout added are grey.
+
+.. image:: placement_units.png
+   :width: 600
+
+The nibble maps fill the south band, and the decode lanes stand above them on the outer side of
+each half, as planned. The return FIFO lies along each outer edge between the decode lanes and
+the expected queue, which takes the north corners, rather than in the north band, and the merge
+and write logic wraps around the macro columns up to the fabric pins. The encode lanes sit at the
+lower corners of the macro columns, next to the write data's way to the south band. B's error log
+is placed west of the center line, beside the register block that reads it.
+
 DFI pins are ordered by nibble lane, so that the 32 bits of one device over a cycle lie
 together. Each nibble map is then a crossbar across its half, which makes the center of each
 half wire-bound, and no other through-traffic is planned there. Signal routing uses M1 to M7.
