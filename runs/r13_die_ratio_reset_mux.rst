@@ -129,7 +129,42 @@ listed. With ``scan_mode`` cutting the pin's term, 3,040 fewer endpoints are
 reached from ``rst_core_n`` through the exceptions, which moved the count of
 excepted endpoints. The goal ``die_area_um2`` reads 35,153 (at most 35,300).
 
-5 Checks seen to fail
+5 Recorded sign-off
+===================
+
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean checkout of commit
+799f9dd, with an empty build folder, in 41 min 38 s on 8 threads. It rebuilt
+every stage, and its final DEF equals the working build's line for line. The
+sign-off command ended with ``SIGNOFF PASS`` and wrote the run's 17 figures
+to ``runs/signoff.csv``, and the project's own checks and the views check
+that follow it passed:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 415 s
+   PASS  slack        42 of 42 items passed, 398 s
+   PASS  drc          3 of 3 items passed, 1628 s
+   PASS  ir           2 of 2 items passed, 1681 s
+   PASS  mutants      2 of 2 items passed, 1712 s
+   PASS  sdc          23 of 23 items passed, 2206 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS buddleia_ecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   clock_report: slow passes
+   clock_report: fast passes
+   check_floorplan: 0 failed
+   equiv: 1 passed, 0 failed
+   scan: 33 passed, 0 failed
+   xcheck: 19 passed, 0 failed
+   slvt: 1 passed, 0 failed
+   check_views: 0 failed
+
+The same checkout's bench is that of commit 09304ea, so the bench, coverage
+and mutant figures of this run are those of the current testbench. CI
+(``.ci/run`` with an empty environment and home) passed on commit 45d12c9 in
+10 min 6 s.
+
+6 Checks seen to fail
 =====================
 
 The floorplan check's die ratio failed on the earlier outline and passed on
@@ -161,7 +196,7 @@ slow corner's minimum period:
 
    FAIL  FF min period to SS    2 of 2 over 0.9 of SS, first clk_core; clk_core 866.6/866.6, clk_reg 803.7/803.7 ps (SS/FF)
 
-6 Not checked
+7 Not checked
 =============
 
 The DRC deck ran on 75 of the die's 374 windows, as the sign-off command

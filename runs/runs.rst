@@ -18,12 +18,12 @@ cts``), routing (``make route``), the final stage and the ECO (``make final``
 and ``make eco``). Clock-tree figures use placement-estimated wires and
 propagated clocks; routed figures use the extracted parasitics of the final
 stage, read one corner a session. Run r11 gives the ECO stage's own last
-figures over both corners, and r12 those of the sign-off run.
+figures over both corners, and r12 and r13 those of the sign-off run.
 
 The file ``signoff.csv`` beside this one is generated: the sign-off command
-wrote it with ``--record`` on run r12 (``make signoff
-SIGNOFF_ARGS=--record``), and its record check compares each later run with
-it.
+wrote it with ``--record`` on run r13 (``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout of commit 799f9dd), and its record check compares each
+later run with it. Run r12 had written the figures before.
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
