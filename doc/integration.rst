@@ -21,7 +21,7 @@ Item                    Value
 Die                     213.786 x 164.430 um (35,153 um2)
 Core                    209.466 x 160.110 um, 2.16 um inside the die
 Rows                    593 rows of 0.27 um
-Placed cells            64,961 and six macros
+Placed cells            64,961, taps and the six macros included
 Supply                  0.7 V typical, one supply pair (VDD, VSS)
 Clocks                  ``clk_core`` 941 ps, ``clk_reg`` 10 ns
 Signal layers           M2 to M7
@@ -80,9 +80,9 @@ West    ``sch_*``, ``reg_*``, ``clk_*``, ``rst_*``         198     M4
 East    ``scan_*``                                         66      M4
 ======= ================================================== ======= ========
 
-Every signal port has a buffer inside the block, next to its pin. The block's signal wiring
-uses M2 to M7, and the LEF obstructs M1 to M9 over the whole die, apart from the pins. The parent
-must not route over the block on any layer.
+Every signal port has a buffer of its own inside the block. The block's signal wiring uses M2 to
+M7, and the LEF obstructs M1 to M9 over the whole die, apart from the pins, so the parent routes
+no signal over the block.
 
 3.2 Supply pins
 ---------------
@@ -93,10 +93,11 @@ with its left edge at x = 16.76 um, and VSS has 10, the first at x = 5.96 um. Th
 on an M8 mesh, which joins the M6 and M5 straps of the standard cells and the memories' own M5
 grid.
 
-The parent connects its grid to every strap of both nets. A parent grid on M9 continues the
-block's straps in line across the block's edge, or a parent grid above the kit's metal stack
-drops onto the straps along their whole length. The static drop limit of the block, 3% of the
-supply, is measured from its M9 pins, so the parent's own drop up to those pins adds to it.
+The parent connects its grid to every strap of both nets. It can draw M9 straps of the same net
+over the block's straps, at the same x positions and overlapping their whole length, or feed
+them from bumps above. The straps end 2.15 um inside the die's north and south edges. The static
+drop limit of the block, 3% of the supply, is measured from its M9 pins, so the parent's own
+drop up to those pins adds to it.
 
 4 Power and static drop
 =======================
