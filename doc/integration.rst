@@ -162,8 +162,8 @@ cycle 0 is the first ``clk_core`` cycle in which ``rst_core_n`` is sampled high.
 cycles 0 to 64 after it, because the PHY still returns reads issued before the reset. The PHY
 must therefore return the first beat of every read within 64 ``clk_core`` cycles of the cycle in
 which its descriptor was accepted, and no earlier than the cycle after it (the PHY round-trip
-rule). The write buffer macros are not cleared by a reset, so the fabric must write both halves
-of a line again before a WRITE or MERGE names the slot.
+rule). The write buffer macros are not cleared by a core reset, so the fabric must write both
+halves of a line again before a WRITE or MERGE names the slot.
 
 After a register-port reset, ``reg_irq`` follows the core status again from cycle 6 of
 ``clk_reg``, and a ``reg_req`` that is high then starts a new access.
@@ -200,7 +200,7 @@ so each stage inverts the shifted data. The mode pins and chains are listed belo
 Item            Value
 =============== ====================================================================
 ``scan_en``     1 to shift, 0 to capture and in functional mode
-``scan_mode``   1 in every test mode, 0 in functional mode; bypasses the reset synchronizers
+``scan_mode``   1 in every test mode, bypassing the reset synchronizers, 0 in functional mode
 ``scan_in``     32 bits, one a chain, east edge
 ``scan_out``    32 bits, one a chain, east edge
 Chains 0 to 30  ``clk_core``, 525 or 526 flip-flops each
@@ -209,14 +209,14 @@ Shift clock     100 MHz on both clocks, 3.0 ns of external delay in and out
 =============== ====================================================================
 
 ``buddleia_ecc_scan_chains.txt`` gives the order of every chain, which test-pattern generation
-reads with the netlist. Every clock gate is open while ``scan_en`` is
-high. In ``scan_mode`` the domain resets follow the reset pins directly.
+reads with the netlist. Every clock gate is open while ``scan_en`` is high. In ``scan_mode`` the
+domain resets follow the reset pins directly.
 
 9 Not checked
 =============
 
 The sign-off command ran the kit's DRC deck on 75 of the die's 374 windows, which it draws, and
-the rest of the die was not checked by the deck. LVS compares the pins and nets of the GDS with the database, without device extraction.
-The memories have typical-only views, so their timing carries twice the standard derate, and
-power and drop are estimates. No mixed-corner or on-chip-variation analysis beyond the flat
-derates of the constraints was run.
+the rest of the die was not checked by the deck. The kit has no LVS deck, so LVS traces the GDS's
+metal and vias to the cells' pins and extracts no device. The memories have typical-only views,
+so their timing carries twice the standard derate, and power and drop are estimates. No
+mixed-corner or on-chip-variation analysis beyond the flat derates of the constraints was run.
