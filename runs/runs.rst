@@ -23,7 +23,9 @@ figures over both corners, and r12 and r13 those of the sign-off run.
 The file ``signoff.csv`` beside this one is generated: the sign-off command
 wrote it with ``--record`` on run r13 (``make signoff SIGNOFF_ARGS=--record``
 from a clean checkout of commit 799f9dd), and its record check compares each
-later run with it. Run r12 had written the figures before.
+later run with it. Run r12 had written the figures before. Release 1.0
+(``release_1_0.rst``) is a clean rebuild of r13 at commit e2c12a1 with a
+whole ``--release`` run of the sign-off command.
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
