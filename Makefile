@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          $(LAYOUT_SETTINGS)
 
 .PHONY: all synth cells outline floorplan place cts grt route final eco handoff picture unit-picture signoff
-.PHONY: flow-ci check-floorplan timing clock-report versions clean FORCE views-check
+.PHONY: flow-ci check-floorplan timing clock-report versions clean FORCE views-check views-compare
 all: final
 
 # ============================================================================
@@ -261,6 +261,35 @@ views-check: handoff
 	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF)/$(TOP).lef --def $(ECO_RESULTS)/6_final.def \
 	  --netlist $(HANDOFF)/$(TOP).v --slow $(HANDOFF)/$(TOP)_slow.lib --fast $(HANDOFF)/$(TOP)_fast.lib \
 	  --sdc $(ROOT)/constraints/$(TOP)_func.sdc --timing $(VIEW_TIMING) || status=1; \
+	exit $$status
+
+# A new set of views against a base release that a parent has placed and
+# timed. LEF and Liberty pins must match, port figures that moved are listed,
+# and the clk_core insertion delay of both sets is measured at each corner.
+# The views are compared as they stand, and make handoff writes the new ones.
+# VIEWS_BASE holds release 1.0's views, as make handoff writes them in a
+# checkout of commit e2c12a1.
+VIEWS_BASE   ?= $(ROOT)/build/views_1_0
+VIEWS_NEW    ?= $(HANDOFF)
+VIEW_COMPARE := $(VIEW_WORK)/compare.txt
+views-compare: $(VIEW_SDC)
+	@rm -f $(VIEW_COMPARE) $(VIEW_WORK)/compare_figures.tsv $(VIEW_WORK)/insertion_*.txt
+	@status=0; \
+	python3 $(ROOT)/scripts/compare_views.py --base $(VIEWS_BASE) --new $(VIEWS_NEW) \
+	  --sdc $(ROOT)/constraints/$(TOP)_func.sdc --figures $(VIEW_WORK)/compare_figures.tsv \
+	  > $(VIEW_COMPARE) || status=1; \
+	for run in base:$(VIEWS_BASE) new:$(VIEWS_NEW); do \
+	  views=$${run%%:*}; folder=$${run#*:}; \
+	  for corner in slow fast; do \
+	    report=$(VIEW_WORK)/insertion_$${views}_$$corner.txt; \
+	    INSERTION_CORNER=$$corner INSERTION_NETLIST=$$folder/$(TOP).v INSERTION_SPEF=$$folder/$(TOP)_$$corner.spef \
+	    INSERTION_SDC=$(VIEW_SDC) INSERTION_REPORT=$$report \
+	      $(call view_run,$(ROOT)/scripts/clock_insertion.tcl,insertion_$${views}_$$corner,OPENROAD_EXE=openroad NUM_CORES=4) \
+	      || status=1; \
+	    { echo; echo "$$views views"; cat $$report; } >> $(VIEW_COMPARE) || status=1; \
+	  done; \
+	done; \
+	cat $(VIEW_COMPARE); \
 	exit $$status
 
 # ============================================================================
