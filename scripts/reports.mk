@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.mk   cell counts by stage and worst paths
+# reports.mk   cell counts, worst paths and power breakdown
 # ============================================================================
 
 # This file is read before the Makefile sets its stage variables, so these
@@ -8,7 +8,7 @@
 ANALYSIS_DIR = $(ROOT)/build/analysis
 SIZE_STAGES  = base/2_floorplan base/3_place base/4_cts base/5_1_grt base/5_route eco/6_final
 
-.PHONY: size-report worst-paths
+.PHONY: size-report worst-paths power-breakdown
 
 # ============================================================================
 # Cells by kind and stage
@@ -48,3 +48,18 @@ worst-paths: handoff
 	@$(call worst_paths_run,slow) > /dev/null
 	@$(call worst_paths_run,fast) > /dev/null
 	@cat $(ANALYSIS_DIR)/worst_paths.txt
+
+# ============================================================================
+# Power by group, unit and register
+# ============================================================================
+
+# A finished sign-off run and the final DEF of its layout, which must be the
+# one that the run checked. The clock pin session takes about four minutes.
+POWER_RUN     ?= $(ROOT)/build/signoff/full
+POWER_DEF     ?= $(ECO_RESULTS)/6_final.def
+POWER_NETLIST ?= $(NETLIST)
+
+power-breakdown:
+	@mkdir -p $(ANALYSIS_DIR)
+	@python3 $(ROOT)/scripts/power_breakdown.py --run $(POWER_RUN) --def $(POWER_DEF) --netlist $(POWER_NETLIST) \
+	  --work $(ANALYSIS_DIR)/power --out $(ANALYSIS_DIR)/power_breakdown.txt

@@ -226,9 +226,9 @@ class Layout:
 # ============================================================================
 
 
-def assign_units(layout, masters, drawn):
+def assign_units(layout, masters, drawn, units=UNITS):
     """Unit of every drawn cell by number, None where none was found."""
-    patterns = [re.compile(pattern) for _, _, _, pattern in UNITS]
+    patterns = [re.compile(pattern) for _, _, _, pattern in units]
     index = {layout.components[number][0]: number for number in drawn}
     label = {}
     sequential = set()
