@@ -4,7 +4,9 @@
 module ecc_decode_lane
   import ecc_pkg::*;
 (
-  input  logic        clk,
+  input  logic        syndrome_clk,
+  input  logic        locate_clk,
+  input  logic        correct_clk,
   input  logic [79:0] codeword,
   input  logic [7:0]  address_symbol,
   output logic [9:0]  device,
@@ -31,7 +33,7 @@ module ecc_decode_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge syndrome_clk) begin
     syndrome0_q     <= syndrome0;
     syndrome1_q     <= syndrome1;
     syndrome_data_q <= codeword[63:0];
@@ -62,7 +64,7 @@ module ecc_decode_lane
   assign syndrome1_nonzero = |syndrome1_q;
   assign located           = syndrome0_nonzero & (|match);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge locate_clk) begin
     device_q        <= {10{syndrome0_nonzero}} & match[9:0];
     address_error_q <= syndrome0_nonzero & match[10];
     uncorrectable_q <= (syndrome0_nonzero | syndrome1_nonzero) & ~located;
@@ -79,7 +81,7 @@ module ecc_decode_lane
   // ==========================================================================
   logic [63:0] corrected_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge correct_clk) begin
     for (int i = 0; i < 8; i++) begin
       corrected_q[8*i +: 8] <= located_data_q[8*i +: 8] ^ ({8{device_q[i]}} & magnitude_q);
     end

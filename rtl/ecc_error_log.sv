@@ -20,6 +20,7 @@ module ecc_error_log (
   input  logic        dfi_protocol,
   input  logic [15:0] threshold,
   input  logic        reg_write,
+  input  logic        reg_read,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  reg_offset,
   input  logic [31:0] reg_wdata,
@@ -302,7 +303,16 @@ module ecc_error_log (
 
   // The read data is registered here because subchannel B lies across the
   // macro columns from the register block; the block samples it a cycle later.
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  ecc_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (reg_read),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     reg_rdata <= read_data;
   end
 

@@ -8,6 +8,7 @@ module ecc_line_class
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  batch_valid,
   input  logic [1:0]            batch_index,
   input  logic [LANES-1:0][9:0] device,
@@ -66,19 +67,25 @@ module ecc_line_class
   logic       held_uncorrectable_q;
   logic [9:0] held_device_q;
   logic [7:0] held_mask_q;
+  logic       held_clk;
 
   assign total_address_error = batch_address_error | (~batch_first & held_address_error_q);
   assign total_uncorrectable = batch_uncorrectable | (~batch_first & held_uncorrectable_q);
   assign total_device        = batch_device | ({10{~batch_first}} & held_device_q);
   assign total_mask          = batch_mask | ({8{~batch_first}} & held_mask_q);
 
-  always_ff @(posedge clk) begin
-    if (batch_valid & ~batch_last) begin
-      held_address_error_q <= total_address_error;
-      held_uncorrectable_q <= total_uncorrectable;
-      held_device_q        <= total_device;
-      held_mask_q          <= total_mask;
-    end
+  ecc_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (batch_valid & ~batch_last),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_address_error_q <= total_address_error;
+    held_uncorrectable_q <= total_uncorrectable;
+    held_device_q        <= total_device;
+    held_mask_q          <= total_mask;
   end
 
   // ==========================================================================
@@ -126,6 +133,8 @@ module ecc_line_class
   // Line result
   // ==========================================================================
   // Codewords of a missing half 1 are reported as not clean
+  logic result_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       line_valid_q <= 1'b0;
@@ -135,14 +144,19 @@ module ecc_line_class
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (batch_valid & batch_last) begin
-      line_class_q  <= line_class;
-      line_device_q <= line_device;
-      line_mask_q   <= total_mask | {{4{lone}}, 4'h0};
-      line_poison_q <= line_poison;
-      line_lone_q   <= lone;
-    end
+  ecc_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (batch_valid & batch_last),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    line_class_q  <= line_class;
+    line_device_q <= line_device;
+    line_mask_q   <= total_mask | {{4{lone}}, 4'h0};
+    line_poison_q <= line_poison;
+    line_lone_q   <= lone;
   end
 
 endmodule

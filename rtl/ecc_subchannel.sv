@@ -45,6 +45,7 @@ module ecc_subchannel
   input  logic [39:0]  wr_map,
   input  logic [15:0]  threshold,
   input  logic         log_write,
+  input  logic         log_read,
   input  logic [7:0]   log_offset,
   input  logic [31:0]  log_wdata,
   output logic [31:0]  log_rdata,
@@ -60,17 +61,28 @@ module ecc_subchannel
   logic [31:0] command_address_q;
   logic [7:0]  command_tag_q;
   logic [5:0]  command_slot_q;
+  logic        command_accept;
+  logic        command_clock;
+
+  assign command_accept = sch_cmd_valid & command_ready_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       command_accept_q <= 1'b0;
     end
     else begin
-      command_accept_q <= sch_cmd_valid & command_ready_q;
+      command_accept_q <= command_accept;
     end
   end
 
-  always_ff @(posedge clk) begin
+  ecc_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (command_accept),
+    .scan_en   (scan_en),
+    .gated_clk (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
     command_op_q      <= sch_cmd_op;
     command_address_q <= line_address(sch_cmd_rank, sch_cmd_bg, sch_cmd_bank, sch_cmd_row, sch_cmd_col);
     command_tag_q     <= sch_cmd_tag;
@@ -129,11 +141,9 @@ module ecc_subchannel
   logic       expect_room;
   logic       return_backlog;
 
-  logic       command_accept;
   logic       line_start;
   logic       half0_start;
 
-  assign command_accept = sch_cmd_valid & command_ready_q;
   assign early_half0    = dfi_rddata_valid & ~half0_start;
   assign expect_bound   = 8'(expect_count) + 8'(expect_push) + 8'(command_accept) - 8'(line_start) - 8'(early_half0);
   assign expect_room    = ($signed(expect_bound) <= 8'sd31);
@@ -177,8 +187,18 @@ module ecc_subchannel
   logic         line_half1;
   logic         line_lone;
   logic         discard_q;
+  logic         dfi_data_clock;
 
-  always_ff @(posedge clk) begin
+  // Half 1 of a lone line is decoded from whatever the DFI drives in its
+  // cycle, so the register also loads in the cycle after each half 0.
+  ecc_clock_gate u_dfi_data_gate (
+    .clk       (clk),
+    .enable    (dfi_rddata_valid | half0_start),
+    .scan_en   (scan_en),
+    .gated_clk (dfi_data_clock)
+  );
+
+  always_ff @(posedge dfi_data_clock) begin
     dfi_data_q <= dfi_rddata;
   end
 
@@ -253,6 +273,7 @@ module ecc_subchannel
   logic         map_half_q;
   logic         map_lone_q;
   logic         map_merge_q;
+  logic         map_clock;
 
   ecc_remap u_read_map (
     .source (dfi_data_q),
@@ -260,7 +281,15 @@ module ecc_subchannel
     .result (mapped)
   );
 
-  always_ff @(posedge clk) begin
+  // Also loads for discarded lines, which nothing reads
+  ecc_clock_gate u_map_gate (
+    .clk       (clk),
+    .enable    (dfi_valid_q | phase_q),
+    .scan_en   (scan_en),
+    .gated_clk (map_clock)
+  );
+
+  always_ff @(posedge map_clock) begin
     map_q        <= mapped;
     map_symbol_q <= phase_q ? high_address_symbols(line_entry_q.address)
                             : low_address_symbols(head_entry.address);
@@ -320,10 +349,15 @@ module ecc_subchannel
     logic [3:0]       lane_address_error;
     logic [3:0]       lane_uncorrectable;
     logic [3:0][63:0] lane_data;
+    logic             syndrome_clock;
+    logic             locate_clock;
+    logic             correct_clock;
 
     for (genvar l = 0; l < 4; l++) begin : g_lane
       ecc_decode_lane u_lane (
-        .clk            (clk),
+        .syndrome_clk   (syndrome_clock),
+        .locate_clk     (locate_clock),
+        .correct_clk    (correct_clock),
         .codeword       (map_codeword[l]),
         .address_symbol (map_symbol_q[8*l +: 8]),
         .device         (lane_device[l]),
@@ -359,15 +393,43 @@ module ecc_subchannel
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Each stage loads only when the stage before it holds a half
+    ecc_clock_gate u_syndrome_gate (
+      .clk       (clk),
+      .enable    (map_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (syndrome_clock)
+    );
+
+    ecc_clock_gate u_locate_gate (
+      .clk       (clk),
+      .enable    (syndrome_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (locate_clock)
+    );
+
+    ecc_clock_gate u_correct_gate (
+      .clk       (clk),
+      .enable    (locate_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (correct_clock)
+    );
+
+    always_ff @(posedge syndrome_clock) begin
       syndrome_half_q  <= map_half_q;
       syndrome_lone_q  <= map_lone_q;
       syndrome_merge_q <= map_merge_q;
-      locate_half_q    <= syndrome_half_q;
-      locate_lone_q    <= syndrome_lone_q;
-      locate_merge_q   <= syndrome_merge_q;
-      correct_half_q   <= locate_half_q;
-      correct_merge_q  <= locate_merge_q;
+    end
+
+    always_ff @(posedge locate_clock) begin
+      locate_half_q  <= syndrome_half_q;
+      locate_lone_q  <= syndrome_lone_q;
+      locate_merge_q <= syndrome_merge_q;
+    end
+
+    always_ff @(posedge correct_clock) begin
+      correct_half_q  <= locate_half_q;
+      correct_merge_q <= locate_merge_q;
     end
 
     // ------------------------------------------------------------------------
@@ -417,6 +479,7 @@ module ecc_subchannel
     ) u_line_class (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .batch_valid   (locate_valid_q),
       .batch_index   ({1'b0, locate_half_q}),
       .device        (lane_device),
@@ -582,10 +645,15 @@ module ecc_subchannel
     logic [2:0]       lane_address_error;
     logic [2:0]       lane_uncorrectable;
     logic [2:0][63:0] lane_data;
+    logic             syndrome_clock;
+    logic             locate_clock;
+    logic             correct_clock;
 
     for (genvar l = 0; l < 3; l++) begin : g_lane
       ecc_decode_lane u_lane (
-        .clk            (clk),
+        .syndrome_clk   (syndrome_clock),
+        .locate_clk     (locate_clock),
+        .correct_clk    (correct_clock),
         .codeword       (lane_input[l][79:0]),
         .address_symbol (lane_input[l][87:80]),
         .device         (lane_device[l]),
@@ -632,15 +700,43 @@ module ecc_subchannel
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Each stage loads only when the stage before it holds a batch
+    ecc_clock_gate u_syndrome_gate (
+      .clk       (clk),
+      .enable    (batch_valid),
+      .scan_en   (scan_en),
+      .gated_clk (syndrome_clock)
+    );
+
+    ecc_clock_gate u_locate_gate (
+      .clk       (clk),
+      .enable    (syndrome_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (locate_clock)
+    );
+
+    ecc_clock_gate u_correct_gate (
+      .clk       (clk),
+      .enable    (locate_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (correct_clock)
+    );
+
+    always_ff @(posedge syndrome_clock) begin
       syndrome_batch_q <= batch_index;
       syndrome_lone_q  <= batch_lone;
       syndrome_merge_q <= batch_merge;
-      locate_batch_q   <= syndrome_batch_q;
-      locate_lone_q    <= syndrome_lone_q;
-      locate_merge_q   <= syndrome_merge_q;
-      correct_batch_q  <= locate_batch_q;
-      correct_merge_q  <= locate_merge_q;
+    end
+
+    always_ff @(posedge locate_clock) begin
+      locate_batch_q <= syndrome_batch_q;
+      locate_lone_q  <= syndrome_lone_q;
+      locate_merge_q <= syndrome_merge_q;
+    end
+
+    always_ff @(posedge correct_clock) begin
+      correct_batch_q <= locate_batch_q;
+      correct_merge_q <= locate_merge_q;
     end
 
     // ------------------------------------------------------------------------
@@ -670,6 +766,7 @@ module ecc_subchannel
     ) u_line_class (
       .clk           (clk),
       .rst           (rst),
+      .scan_en       (scan_en),
       .batch_valid   (locate_valid_q),
       .batch_index   (locate_batch_q),
       .device        (lane_device),
@@ -1004,6 +1101,7 @@ module ecc_subchannel
     .dfi_protocol   (discard_q | (line_valid_q & line_lone_q)),
     .threshold      (threshold),
     .reg_write      (log_write),
+    .reg_read       (log_read),
     .reg_offset     (log_offset),
     .reg_wdata      (log_wdata),
     .reg_rdata      (log_rdata),
