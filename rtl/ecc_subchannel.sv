@@ -178,7 +178,10 @@ module ecc_subchannel
   // ==========================================================================
   // DFI input register and half phase
   // ==========================================================================
+  // Slices of the register load on separate gated clocks of one enable
+  /* verilator lint_off MULTIDRIVEN */
   logic [319:0] dfi_data_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic         dfi_valid_q;
   logic         phase_q;
   logic         line_open_q;
@@ -187,19 +190,27 @@ module ecc_subchannel
   logic         line_half1;
   logic         line_lone;
   logic         discard_q;
-  logic         dfi_data_clock;
+  logic         dfi_data_load;
+  logic [9:0]   dfi_data_clock;
 
   // Half 1 of a lone line is decoded from whatever the DFI drives in its
   // cycle, so the register also loads in the cycle after each half 0.
-  ecc_clock_gate u_dfi_data_gate (
-    .clk       (clk),
-    .enable    (dfi_rddata_valid | half0_start),
-    .scan_en   (scan_en),
-    .gated_clk (dfi_data_clock)
-  );
+  assign dfi_data_load = dfi_rddata_valid | half0_start;
 
-  always_ff @(posedge dfi_data_clock) begin
-    dfi_data_q <= dfi_rddata;
+  // One gate for each device's 32 bits, which lie together along the pins
+  for (genvar device = 0; device < 10; device++) begin : g_dfi_device
+    ecc_clock_gate u_dfi_data_gate (
+      .clk       (clk),
+      .enable    (dfi_data_load),
+      .scan_en   (scan_en),
+      .gated_clk (dfi_data_clock[device])
+    );
+
+    for (genvar beat = 0; beat < 8; beat++) begin : g_beat
+      always_ff @(posedge dfi_data_clock[device]) begin
+        dfi_data_q[40*beat + 4*device +: 4] <= dfi_rddata[40*beat + 4*device +: 4];
+      end
+    end
   end
 
   // A valid cycle in the half-1 phase is half 1. Data with no descriptor is
@@ -267,13 +278,17 @@ module ecc_subchannel
   // Read map and address symbols
   // ==========================================================================
   logic [319:0] mapped;
+  /* verilator lint_off MULTIDRIVEN */
   logic [319:0] map_q;
   logic [31:0]  map_symbol_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic         map_valid_q;
   logic         map_half_q;
   logic         map_lone_q;
   logic         map_merge_q;
-  logic         map_clock;
+  logic [31:0]  map_symbol;
+  logic         map_load;
+  logic [3:0]   map_clock;
 
   ecc_remap u_read_map (
     .source (dfi_data_q),
@@ -281,21 +296,31 @@ module ecc_subchannel
     .result (mapped)
   );
 
-  // Also loads for discarded lines, which nothing reads
-  ecc_clock_gate u_map_gate (
-    .clk       (clk),
-    .enable    (dfi_valid_q | phase_q),
-    .scan_en   (scan_en),
-    .gated_clk (map_clock)
-  );
+  assign map_symbol = phase_q ? high_address_symbols(line_entry_q.address)
+                               : low_address_symbols(head_entry.address);
 
-  always_ff @(posedge map_clock) begin
-    map_q        <= mapped;
-    map_symbol_q <= phase_q ? high_address_symbols(line_entry_q.address)
-                            : low_address_symbols(head_entry.address);
-    map_half_q   <= phase_q;
-    map_lone_q   <= line_lone;
-    map_merge_q  <= phase_q ? line_entry_q.merge : head_entry.merge;
+  // Also loads for discarded lines, which nothing reads
+  assign map_load = dfi_valid_q | phase_q;
+
+  // One gate for each codeword's beats and address symbol
+  for (genvar k = 0; k < 4; k++) begin : g_map_codeword
+    ecc_clock_gate u_map_gate (
+      .clk       (clk),
+      .enable    (map_load),
+      .scan_en   (scan_en),
+      .gated_clk (map_clock[k])
+    );
+
+    always_ff @(posedge map_clock[k]) begin
+      map_q[80*k +: 80]      <= mapped[80*k +: 80];
+      map_symbol_q[8*k +: 8] <= map_symbol[8*k +: 8];
+    end
+  end
+
+  always_ff @(posedge map_clock[0]) begin
+    map_half_q  <= phase_q;
+    map_lone_q  <= line_lone;
+    map_merge_q <= phase_q ? line_entry_q.merge : head_entry.merge;
   end
 
   always_ff @(posedge clk) begin
@@ -349,23 +374,9 @@ module ecc_subchannel
     logic [3:0]       lane_address_error;
     logic [3:0]       lane_uncorrectable;
     logic [3:0][63:0] lane_data;
-    logic             syndrome_clock;
-    logic             locate_clock;
-    logic             correct_clock;
-
-    for (genvar l = 0; l < 4; l++) begin : g_lane
-      ecc_decode_lane u_lane (
-        .syndrome_clk   (syndrome_clock),
-        .locate_clk     (locate_clock),
-        .correct_clk    (correct_clock),
-        .codeword       (map_codeword[l]),
-        .address_symbol (map_symbol_q[8*l +: 8]),
-        .device         (lane_device[l]),
-        .address_error  (lane_address_error[l]),
-        .uncorrectable  (lane_uncorrectable[l]),
-        .data           (lane_data[l])
-      );
-    end
+    logic [3:0]       syndrome_clock;
+    logic [3:0]       locate_clock;
+    logic [3:0]       correct_clock;
 
     // Stage tokens: syndrome (cycle 3 for half 0), locate (4), correct (5)
     logic syndrome_valid_q;
@@ -380,6 +391,42 @@ module ecc_subchannel
     logic correct_half_q;
     logic correct_merge_q;
 
+    // Each stage loads only when the stage before it holds a half
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      ecc_clock_gate u_syndrome_gate (
+        .clk       (clk),
+        .enable    (map_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (syndrome_clock[l])
+      );
+
+      ecc_clock_gate u_locate_gate (
+        .clk       (clk),
+        .enable    (syndrome_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (locate_clock[l])
+      );
+
+      ecc_clock_gate u_correct_gate (
+        .clk       (clk),
+        .enable    (locate_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (correct_clock[l])
+      );
+
+      ecc_decode_lane u_lane (
+        .syndrome_clk   (syndrome_clock[l]),
+        .locate_clk     (locate_clock[l]),
+        .correct_clk    (correct_clock[l]),
+        .codeword       (map_codeword[l]),
+        .address_symbol (map_symbol_q[8*l +: 8]),
+        .device         (lane_device[l]),
+        .address_error  (lane_address_error[l]),
+        .uncorrectable  (lane_uncorrectable[l]),
+        .data           (lane_data[l])
+      );
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         syndrome_valid_q <= 1'b0;
@@ -393,41 +440,20 @@ module ecc_subchannel
       end
     end
 
-    // Each stage loads only when the stage before it holds a half
-    ecc_clock_gate u_syndrome_gate (
-      .clk       (clk),
-      .enable    (map_valid_q),
-      .scan_en   (scan_en),
-      .gated_clk (syndrome_clock)
-    );
-
-    ecc_clock_gate u_locate_gate (
-      .clk       (clk),
-      .enable    (syndrome_valid_q),
-      .scan_en   (scan_en),
-      .gated_clk (locate_clock)
-    );
-
-    ecc_clock_gate u_correct_gate (
-      .clk       (clk),
-      .enable    (locate_valid_q),
-      .scan_en   (scan_en),
-      .gated_clk (correct_clock)
-    );
-
-    always_ff @(posedge syndrome_clock) begin
+    // Tokens ride on lane 0's stage clocks
+    always_ff @(posedge syndrome_clock[0]) begin
       syndrome_half_q  <= map_half_q;
       syndrome_lone_q  <= map_lone_q;
       syndrome_merge_q <= map_merge_q;
     end
 
-    always_ff @(posedge locate_clock) begin
+    always_ff @(posedge locate_clock[0]) begin
       locate_half_q  <= syndrome_half_q;
       locate_lone_q  <= syndrome_lone_q;
       locate_merge_q <= syndrome_merge_q;
     end
 
-    always_ff @(posedge correct_clock) begin
+    always_ff @(posedge correct_clock[0]) begin
       correct_half_q  <= locate_half_q;
       correct_merge_q <= locate_merge_q;
     end
@@ -645,23 +671,9 @@ module ecc_subchannel
     logic [2:0]       lane_address_error;
     logic [2:0]       lane_uncorrectable;
     logic [2:0][63:0] lane_data;
-    logic             syndrome_clock;
-    logic             locate_clock;
-    logic             correct_clock;
-
-    for (genvar l = 0; l < 3; l++) begin : g_lane
-      ecc_decode_lane u_lane (
-        .syndrome_clk   (syndrome_clock),
-        .locate_clk     (locate_clock),
-        .correct_clk    (correct_clock),
-        .codeword       (lane_input[l][79:0]),
-        .address_symbol (lane_input[l][87:80]),
-        .device         (lane_device[l]),
-        .address_error  (lane_address_error[l]),
-        .uncorrectable  (lane_uncorrectable[l]),
-        .data           (lane_data[l])
-      );
-    end
+    logic [2:0]       syndrome_clock;
+    logic [2:0]       locate_clock;
+    logic [2:0]       correct_clock;
 
     // Stage tokens: syndrome (cycle 3 for batch 0), locate (4), correct (5)
     logic       syndrome_valid_q;
@@ -678,6 +690,42 @@ module ecc_subchannel
     logic       batch_lone;
     logic       batch_merge;
     logic       lone_q;
+
+    // Each stage loads only when the stage before it holds a batch
+    for (genvar l = 0; l < 3; l++) begin : g_lane
+      ecc_clock_gate u_syndrome_gate (
+        .clk       (clk),
+        .enable    (batch_valid),
+        .scan_en   (scan_en),
+        .gated_clk (syndrome_clock[l])
+      );
+
+      ecc_clock_gate u_locate_gate (
+        .clk       (clk),
+        .enable    (syndrome_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (locate_clock[l])
+      );
+
+      ecc_clock_gate u_correct_gate (
+        .clk       (clk),
+        .enable    (locate_valid_q),
+        .scan_en   (scan_en),
+        .gated_clk (correct_clock[l])
+      );
+
+      ecc_decode_lane u_lane (
+        .syndrome_clk   (syndrome_clock[l]),
+        .locate_clk     (locate_clock[l]),
+        .correct_clk    (correct_clock[l]),
+        .codeword       (lane_input[l][79:0]),
+        .address_symbol (lane_input[l][87:80]),
+        .device         (lane_device[l]),
+        .address_error  (lane_address_error[l]),
+        .uncorrectable  (lane_uncorrectable[l]),
+        .data           (lane_data[l])
+      );
+    end
 
     // A lone half 0 is known when half 1 is mapped and stays with batch 2
     always_ff @(posedge clk) begin
@@ -700,41 +748,20 @@ module ecc_subchannel
       end
     end
 
-    // Each stage loads only when the stage before it holds a batch
-    ecc_clock_gate u_syndrome_gate (
-      .clk       (clk),
-      .enable    (batch_valid),
-      .scan_en   (scan_en),
-      .gated_clk (syndrome_clock)
-    );
-
-    ecc_clock_gate u_locate_gate (
-      .clk       (clk),
-      .enable    (syndrome_valid_q),
-      .scan_en   (scan_en),
-      .gated_clk (locate_clock)
-    );
-
-    ecc_clock_gate u_correct_gate (
-      .clk       (clk),
-      .enable    (locate_valid_q),
-      .scan_en   (scan_en),
-      .gated_clk (correct_clock)
-    );
-
-    always_ff @(posedge syndrome_clock) begin
+    // Tokens ride on lane 0's stage clocks
+    always_ff @(posedge syndrome_clock[0]) begin
       syndrome_batch_q <= batch_index;
       syndrome_lone_q  <= batch_lone;
       syndrome_merge_q <= batch_merge;
     end
 
-    always_ff @(posedge locate_clock) begin
+    always_ff @(posedge locate_clock[0]) begin
       locate_batch_q <= syndrome_batch_q;
       locate_lone_q  <= syndrome_lone_q;
       locate_merge_q <= syndrome_merge_q;
     end
 
-    always_ff @(posedge correct_clock) begin
+    always_ff @(posedge correct_clock[0]) begin
       correct_batch_q <= locate_batch_q;
       correct_merge_q <= locate_merge_q;
     end
