@@ -62,6 +62,7 @@ export MACRO_ROWS_HALO_Y = 2
 # Placement
 # ============================================================================
 
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/unit_guides.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 export GPL_TIMING_DRIVEN      = 1
