@@ -104,6 +104,9 @@ export BACKEND_SDC            = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 5
 
+# Further options of hold repair, from the tool settings
+export HOLD_REPAIR_OPTIONS ?=
+
 # ============================================================================
 # Routing
 # ============================================================================

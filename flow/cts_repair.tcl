@@ -93,7 +93,7 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_OPTIONS)
 
 detailed_placement
 check_placement -verbose

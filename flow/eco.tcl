@@ -46,11 +46,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # ============================================================================
 
 remove_fillers
+set ::eco_stage 1
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 repair_design_helper
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # Timing repair may take out the buffer behind a port (that of rst_reg_n went
 # in the tree step), and every port that switches needs one. A bare port
