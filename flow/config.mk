@@ -69,6 +69,11 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
 
+# Timing-driven placement weights nets by slack but leaves the netlist as it
+# is. On r13 its own buffering added 5,328 buffers, mostly fan-out trees
+# inside the nibble maps and the merge logic, and 4,695 of them stayed.
+export GPL_KEEP_OVERFLOW      = 0
+
 # ============================================================================
 # Routing layers
 # ============================================================================
