@@ -1,5 +1,5 @@
 # ============================================================================
-# reports.mk   cell counts, worst paths and power breakdown
+# reports.mk   cell counts, worst paths, power and hold breakdowns
 # ============================================================================
 
 # This file is read before the Makefile sets its stage variables, so these
@@ -8,7 +8,7 @@
 ANALYSIS_DIR = $(ROOT)/build/analysis
 SIZE_STAGES  = base/2_floorplan base/3_place base/4_cts base/5_1_grt base/5_route eco/6_final
 
-.PHONY: size-report worst-paths power-breakdown
+.PHONY: size-report worst-paths power-breakdown port-hold
 
 # ============================================================================
 # Cells by kind and stage
@@ -63,3 +63,23 @@ power-breakdown:
 	@mkdir -p $(ANALYSIS_DIR)
 	@python3 $(ROOT)/scripts/power_breakdown.py --run $(POWER_RUN) --def $(POWER_DEF) --netlist $(POWER_NETLIST) \
 	  --work $(ANALYSIS_DIR)/power --out $(ANALYSIS_DIR)/power_breakdown.txt
+
+# ============================================================================
+# Hold padding of the input port registers
+# ============================================================================
+
+# One session a corner with the hand-off parasitics, as for the worst paths
+port_hold_run = PORT_HOLD_SDC=$(ROOT)/constraints/$(TOP)_func.sdc PORT_HOLD_FILE=$(ANALYSIS_DIR)/port_hold.txt \
+  PORT_HOLD_SPEF=$(HANDOFF)/$(TOP)_$(1).spef \
+  $(ORFS) FLOW_VARIANT=eco CORNERS=$(1) NUM_CORES=4 LOG_DIR=$(ANALYSIS_DIR)/logs \
+  REPORTS_DIR=$(ANALYSIS_DIR)/logs OBJECTS_DIR=$(ANALYSIS_DIR)/logs \
+  run RUN_SCRIPT=$(ROOT)/scripts/port_hold.tcl RUN_LOG_NAME_STEM=port_hold_$(1)
+
+port-hold: handoff
+	@mkdir -p $(ANALYSIS_DIR)/logs
+	@test -f $(ECO_RESULTS)/6_final.odb || { echo "port hold: no $(ECO_RESULTS)/6_final.odb"; exit 1; }
+	@{ echo "Written by make port-hold (scripts/port_hold.tcl), one session a corner."; echo; } \
+	  > $(ANALYSIS_DIR)/port_hold.txt
+	@$(call port_hold_run,slow) > /dev/null || { tail -5 $(ANALYSIS_DIR)/logs/port_hold_slow.log; exit 1; }
+	@$(call port_hold_run,fast) > /dev/null || { tail -5 $(ANALYSIS_DIR)/logs/port_hold_fast.log; exit 1; }
+	@cat $(ANALYSIS_DIR)/port_hold.txt
