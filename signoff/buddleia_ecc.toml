@@ -106,3 +106,24 @@ scheme = "reset"
 from   = ["rst_reg_n"]
 to     = ["u_reg_reset_sync.release_sync"]
 reason = "register-port reset pin, asserted asynchronously and released through its two-stage synchronizer"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 targets against the 1.0 layout
+# ----------------------------------------------------------------------------
+
+# Cell power at the workload, 10% under 1.0's 30.49 mW. The memories' share
+# rests on their typical views and the stated figures, and is recorded
+# beside it without a bound.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 27.4
+
+[[goal]]
+figure = "memory_power_mw"
+value  = "macro_power_mw"
+
+# Placed cells without taps, 5% under 1.0's 61,287
+[[goal]]
+figure = "placed_cells"
+max    = 58300
