@@ -14,7 +14,13 @@ LAYOUT_SHELL   = $(LAYOUT_TOOL) -exit
 
 # laypnr's tree builder spends skew on timing unless it is bounded. 30 ps
 # keeps the port registers within the specification's 5% of the period.
-LAYOUT_SETTINGS = CTS_ARGS='-max_skew 30 -repair_clock_nets'
+# Its leaves aimed at a slew that the return FIFO's wide leaves missed: on
+# run r16 sign-off read 72.6 ps at the typical corner, over its 60 ps. The
+# aim (-max_sink_slew) and a cluster span of 25 um bring them to 57 ps at
+# the slow corner (r19). Hold repair keeps nothing in hand at ends that
+# already meet the margin.
+LAYOUT_SETTINGS = CTS_ARGS='-max_skew 30 -repair_clock_nets -max_sink_slew 60 -sink_clustering_max_diameter 25' \
+                  HOLD_REPAIR_OPTIONS=-hold_missed_only
 
 # Simulation and equivalence
 SIMULATOR     := poppy
