@@ -44,12 +44,19 @@ foreach entry $::memory_clock_pins {
   }
   set parent [[$leaf_buffer findITerm A] getNet]
 
+  # A leaf buffer of four drive or less gave a memory clock pin 102 ps of
+  # slew on run r19, so the copy is at least BUFx8 of the leaf's flavour.
+  set master [[$leaf_buffer getMaster] getName]
+  if {[regexp {^BUFx([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $master -> drive flavour] && $drive < 8} {
+    set master BUFx8_$flavour
+  }
+
   $iterm connect $parent
   set name [string map {. _ / _ \\ {} [ _ ] _} $inst_name]_$pin_name
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [list $inst_name/$pin_name] \
+  insert_buffer -buffer_cell $master -load_pins [list $inst_name/$pin_name] \
     -buffer_name clkbuf_$name -net_name clknet_$name
   puts [format "cts_repair: %s/%s behind %s on %s (leaf of %s, %.1f um)" $inst_name $pin_name \
-    [[$leaf_buffer getMaster] getName] [$parent getName] $nearest [expr {double($best) / $dbu}]]
+    $master [$parent getName] $nearest [expr {double($best) / $dbu}]]
 }
 
 # ============================================================================
