@@ -12,8 +12,6 @@ import os
 import re
 import sys
 
-# The outline was sized for 48% at the 1.0 freeze and is kept since, so a
-# later netlist may fill less of it, never more.
 UTILIZATION = 0.48
 UTILIZATION_TOLERANCE = 0.01
 # The outline is a rectangle 1.3 times as wide as tall, within one site of
@@ -183,9 +181,9 @@ def check_utilization(report, design, sizes, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
     report.check(
-        utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+        abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
         "utilization",
-        f"{utilization:.4f} of {core_area:.1f} um2 (at most {UTILIZATION} + {UTILIZATION_TOLERANCE})",
+        f"{utilization:.4f} of {core_area:.1f} um2 (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})",
     )
 
 
