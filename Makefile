@@ -28,7 +28,7 @@ LOGS        := $(BUILD)/logs/asap7/$(TOP)/base
 REPORTS     := $(BUILD)/reports/asap7/$(TOP)/base
 FLOW_SDC    := $(ROOT)/constraints/buddleia_ecc_flow.sdc
 
-FLOORPLAN_INPUTS := $(FLOW_SDC) $(OUTLINE) $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl floorplan.tcl io.tcl pdn.tcl scan_replace.tcl)
+FLOORPLAN_INPUTS := $(FLOW_SDC) $(OUTLINE) $(ROOT)/tools/layout_settings.tcl $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl floorplan.tcl io.tcl pdn.tcl scan_replace.tcl)
 PLACE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl unit_guides.tcl scan_stitch.tcl)
 CTS_INPUTS       := $(ROOT)/tools/tools.mk $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl cts_prepare.tcl cts_repair.tcl)
 GRT_INPUTS       := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl global_route.tcl)

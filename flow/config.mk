@@ -109,8 +109,10 @@ export BACKEND_SDC            = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 6
 export SETUP_SLACK_MARGIN = 5
 
-# Further options of hold repair, from the tool settings
-export HOLD_REPAIR_OPTIONS ?=
+# Further options of hold repair, and a script of router settings that the
+# floorplan stores in the database, from the tool settings
+export HOLD_REPAIR_OPTIONS  ?=
+export LAYOUT_TOOL_SETTINGS ?=
 
 # ============================================================================
 # Routing

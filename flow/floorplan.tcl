@@ -107,3 +107,13 @@ foreach unit {lo mask hi} {
     [expr {double([$west_box yMin]) / $dbu}]]
   set y [expr {double([$west_box yMax]) / $dbu}]
 }
+
+# ============================================================================
+# Router settings kept in the database
+# ============================================================================
+
+# Settings of the router that steps after this one read from the database
+# come from the tool settings.
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
