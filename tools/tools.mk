@@ -20,7 +20,8 @@ LAYOUT_SHELL   = $(LAYOUT_TOOL) -exit
 # the slow corner (r19). Hold repair keeps nothing in hand at ends that
 # already meet the margin.
 LAYOUT_SETTINGS = CTS_ARGS='-max_skew 30 -repair_clock_nets -max_sink_slew 60 -sink_clustering_max_diameter 25' \
-                  HOLD_REPAIR_OPTIONS=-hold_missed_only
+                  HOLD_REPAIR_OPTIONS=-hold_missed_only \
+                  LAYOUT_TOOL_SETTINGS=$(ROOT)/tools/layout_settings.tcl
 
 # Simulation and equivalence
 SIMULATOR     := poppy
