@@ -1,38 +1,38 @@
 # ============================================================================
-# unit_guides.tcl   placement regions for the return FIFOs and queues
+# unit_guides.tcl   placement region for the expected queues
 # ============================================================================
 
-# Each subchannel's return FIFO goes to the north band by the fabric pins
-# that it serves, and its expected queue to the outer edge below it, beside
-# the command pins and the line classification that reads it. The regions
-# are inclusive: the unit's cells must stay inside, other cells may share
-# them. Members are found by instance name after the scan swap, which makes
-# new instances, so only named registers and clock gates join. Their logic
-# follows by wire length.
+# Each subchannel's expected queue is held to the outer edge of its half
+# below the north band, beside the command pins and above the line
+# classification that reads it. Left free, the placer put the queues in the
+# north corners and the return FIFOs along the outer edges (run r13). A
+# region for the FIFOs as well lengthened the placed wire by 38% (r20); with
+# the queues held, the placer takes the FIFOs to the north corners by the
+# fabric pins. The region is inclusive: the queue's cells must stay inside,
+# other cells may share it. Members are found by instance name after the
+# scan swap, which makes new instances, so only named registers and clock
+# gates join. Their logic follows by wire length.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set fifo_height  [expr {round(50.0 * $dbu)}]
+set north_band   [expr {round(50.0 * $dbu)}]
 set queue_height [expr {round(45.0 * $dbu)}]
 set queue_width  [expr {round(45.0 * $dbu)}]
-set halo         [expr {round(2.0 * $dbu)}]
-set channel      [expr {round(12.0 * $dbu)}]
 
 # ============================================================================
-# Macro columns
+# Centre line
 # ============================================================================
 
+# The macro columns stand back to back on it.
 set column_left  [$core xMax]
 set column_right [$core xMin]
-set column_top   [$core yMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set column_left  [expr {min($column_left, [$box xMin])}]
     set column_right [expr {max($column_right, [$box xMax])}]
-    set column_top   [expr {max($column_top, [$box yMax])}]
   }
 }
 set centre [expr {($column_left + $column_right) / 2}]
@@ -42,13 +42,8 @@ set centre [expr {($column_left + $column_right) / 2}]
 # ============================================================================
 
 # Boxes of subchannel A as {x1 y1 x2 y2}; B's are mirrored about the centre.
-set fifo_top   [$core yMax]
-set fifo_floor [expr {$fifo_top - $fifo_height}]
-set queue_top  $fifo_floor
+set queue_top [expr {[$core yMax] - $north_band}]
 set regions [list \
-  return_fifo u_return_fifo [list \
-    [list [$core xMin] $fifo_floor [expr {$column_left - $channel}] $fifo_top] \
-    [list [expr {$column_left - $channel}] [expr {$column_top + $halo}] $centre $fifo_top]] \
   expect_queue u_expect_queue [list \
     [list [$core xMin] [expr {$queue_top - $queue_height}] [expr {[$core xMin] + $queue_width}] $queue_top]]]
 
