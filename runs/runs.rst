@@ -37,23 +37,31 @@ sign-off deck beyond those of a stock block. Area is the standard-cell area
 without taps and filler cells, and cells count every instance but the filler
 cells (taps and the six macros included).
 
-===========================  ==========  =======  =======  ======  ===========  =======  =========  ======
-Run                          Stage       WNS ps   TNS ps   Hold    Overflow     DRC      Area um2   Cells
-===========================  ==========  =======  =======  ======  ===========  =======  =========  ======
-r01_first_placement          placement   -24.0    -24.0    +27.9   0.099 (22)   --       10,053     59,942
-r02_soft_channels            placement   -23.2    -79.4    +12.7   0.100 (13)   --       10,070     60,032
-r03_split_power_vias         placement   +38.5    0        +26.5   0.099 (2)    --       10,083     59,724
-r04_first_clock_tree         clock tree  -5.4     -17.1    +15.0   0.099 (2)    --       11,371     73,880
-r05_memory_clock_buffers     clock tree  +15.3    0        +18.3   0.099 (2)    --       11,244     72,264
-r06_first_route              ECO, GDS    +43.9    0        +11.0   0.099 (2)    0 / 686  11,509     75,847
-r07_square_cut_vias          ECO, GDS    +39.1    0        +11.1   -- (0)       0 / --   11,517     77,296
-r08_current_rtl              ECO, GDS    +56.6    0        +11.8   0.100 (0)    0 / --   11,427     74,919
-r09_double_m8_mesh           sign-off    +37.9    0        +10.0   0.100 (1)    0 / 0    11,438     74,779
-r10_memory_m5_straps         ECO, GDS    --       --       --      --           --       --         --
-r11_memory_grid_delay_cells  ECO, GDS    +38.9    0        +9.0    0.100 (3)    0 / --   11,016     70,782
-r12_clock_group_chains       sign-off    +58.0    0        +9.2    0.0995 (0)   0 / 0    10,673     65,527
-r13_die_ratio_reset_mux      sign-off    +38.1    0        +9.4    0.0993 (7)   0 / 0    10,623     64,961
-===========================  ==========  =======  =======  ======  ===========  =======  =========  ======
+===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
+Run                          Stage       WNS ps  TNS ps  Hold   Overflow        DRC      Area um2  Cells
+===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
+r01_first_placement          placement   -24.0   -24.0   +27.9  0.099 (22)      --       10,053    59,942
+r02_soft_channels            placement   -23.2   -79.4   +12.7  0.100 (13)      --       10,070    60,032
+r03_split_power_vias         placement   +38.5   0       +26.5  0.099 (2)       --       10,083    59,724
+r04_first_clock_tree         clock tree  -5.4    -17.1   +15.0  0.099 (2)       --       11,371    73,880
+r05_memory_clock_buffers     clock tree  +15.3   0       +18.3  0.099 (2)       --       11,244    72,264
+r06_first_route              ECO, GDS    +43.9   0       +11.0  0.099 (2)       0 / 686  11,509    75,847
+r07_square_cut_vias          ECO, GDS    +39.1   0       +11.1  -- (0)          0 / --   11,517    77,296
+r08_current_rtl              ECO, GDS    +56.6   0       +11.8  0.100 (0)       0 / --   11,427    74,919
+r09_double_m8_mesh           sign-off    +37.9   0       +10.0  0.100 (1)       0 / 0    11,438    74,779
+r10_memory_m5_straps         ECO, GDS    --      --      --     --              --       --        --
+r11_memory_grid_delay_cells  ECO, GDS    +38.9   0       +9.0   0.100 (3)       0 / --   11,016    70,782
+r12_clock_group_chains       sign-off    +58.0   0       +9.2   0.0995 (0)      0 / 0    10,673    65,527
+r13_die_ratio_reset_mux      sign-off    +38.1   0       +9.4   0.0993 (7)      0 / 0    10,623    64,961
+r14_read_pipeline_gates      part        -10.0   -50.6   met    --              --       --        63,888
+r15_no_placer_buffers        part        met     0       -17.2  0.0972 (3,829)  0 / --   10,421    61,407
+r16_local_clock_gates        part        +42.1   0       -11.4  0.0969 (6,332)  0 / --   10,334    59,843
+r17_no_hold_recovery         part        +42.2   0       +3.5   --              --       --        59,974
+r18_leaf_slew_aim            part        +28.1   0       +3.4   --              --       --        60,322
+r19_leaf_span                part        +34.3   0       +2.6   0.0969 (5,594)  0 / --   10,406    60,633
+r20_memory_clock_buffers     part        +41.6   0       +2.7   -- (5,535)      0 / --   10,473    61,281
+r21_late_port_buffers        ECO, GDS    --      --      --     --              --       --        62,077
+===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis
 ===========
