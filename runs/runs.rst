@@ -21,11 +21,17 @@ stage, read one corner a session. Run r11 gives the ECO stage's own last
 figures over both corners, and r12 and r13 those of the sign-off run.
 
 The file ``signoff.csv`` beside this one is generated: the sign-off command
-wrote it with ``--record`` on run r13 (``make signoff SIGNOFF_ARGS=--record``
-from a clean checkout of commit 799f9dd), and its record check compares each
-later run with it. Run r12 had written the figures before. Release 1.0
-(``release_1_0.rst``) is a clean rebuild of r13 at commit e2c12a1 with a
-whole ``--release`` run of the sign-off command.
+wrote it with ``--record`` on run r22 (``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout of commit b4c66c1), and its record check compares each
+later run with it. Runs r12 and r13 had written the figures before. Release
+1.0 (``release_1_0.rst``) is a clean rebuild of r13 at commit e2c12a1, and
+release 1.1 (``release_1_1.rst``) that of r22.
+
+Runs r14 to r21 were built with ``make eco`` and judged by the sign-off
+command with ``--only`` on the checks that the run was about (part): slack
+and electrical rules always, and placement, power and clocks where their
+records say so. Their hold column gives "met" where the slack check passed
+without printing the figure.
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
@@ -61,6 +67,7 @@ r18_leaf_slew_aim            part        +28.1   0       +3.4   --              
 r19_leaf_span                part        +34.3   0       +2.6   0.0969 (5,594)  0 / --   10,406    60,633
 r20_memory_clock_buffers     part        +41.6   0       +2.7   -- (5,535)      0 / --   10,473    61,281
 r21_late_port_buffers        ECO, GDS    --      --      --     --              --       --        62,077
+r22_queue_region_pins        sign-off    +44.9   0       +4.2   0.0959 (32)     0 / 0    10,328    60,693
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis
@@ -70,20 +77,22 @@ Runs r01 and r02 share the first full-size synthesis (RTL of commit ff8430e),
 from which the outline of ``flow/outline.mk`` was computed. Run r03 takes the
 RTL of commit 08abac7, which registers the error logs' read data, r07 that of
 commit 0737707, r08 to r12 that of commit 5ef52d6, and r13 that of commit
-44dffc8, whose reset bypass is a kept multiplexer. Runs r04 to r06 were
+44dffc8, whose reset bypass is a kept multiplexer. Runs r14 and r15 take the
+RTL of commit 7e886fc, with the read pipeline gated bank by bank, and r16 to
+r22 that of commit 664f303, with those gates split by locality. Runs r04 to r06 were
 synthesized again from the RTL as it stood before commit fcf2c74, and their
 netlist was not counted. The cell counts of the netlists follow, with the
 flip-flops counted before the scan swap and areas from the cells' LEF sizes.
 
-======================  ==================  ==================  ==================  ==================  ==================
-Kind                    r01, r02            r03                 r07                 r08                 r13
-======================  ==================  ==================  ==================  ==================  ==================
-Flip-flops              16,315 (4,757.8)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)
-Clock gates             134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)
-Tie cells               33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)
-Buffers and inverters   9,574 (422.6)       9,178 (404.9)       11,148 (500.6)      9,016 (399.0)       8,923 (394.9)
-Other logic             22,683 (3,082.0)    22,681 (3,090.8)    22,865 (3,090.9)    22,698 (3,090.4)    22,231 (3,053.5)
-Macros                  6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)
-Logic cells             32,257              31,859              34,013              31,714              31,154
-All cells               48,745 (14,991.6)   48,413 (15,001.9)   50,567 (15,097.8)   48,268 (14,995.7)   47,708 (14,954.6)
-======================  ==================  ==================  ==================  ==================  ==================
+======================  ==================  ==================  ==================  ==================  ==================  ==================
+Kind                    r01, r02            r03                 r07                 r08                 r13                   r16 to r22
+======================  ==================  ==================  ==================  ==================  ==================  ==================
+Flip-flops              16,315 (4,757.8)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)    16,381 (4,777.1)      16,381 (4,777.1)
+Clock gates             134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)          134 (35.2)            194 (50.9)
+Tie cells               33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)            33 (1.4)              33 (1.4)
+Buffers and inverters   9,574 (422.6)       9,178 (404.9)       11,148 (500.6)      9,016 (399.0)       8,923 (394.9)         8,460 (375.3)
+Other logic             22,683 (3,082.0)    22,681 (3,090.8)    22,865 (3,090.9)    22,698 (3,090.4)    22,231 (3,053.5)      22,173 (3,051.8)
+Macros                  6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)         6 (6,692.6)           6 (6,692.6)
+Logic cells             32,257              31,859              34,013              31,714              31,154                30,633
+All cells               48,745 (14,991.6)   48,413 (15,001.9)   50,567 (15,097.8)   48,268 (14,995.7)   47,708 (14,954.6)     47,247 (14,949.0)
+======================  ==================  ==================  ==================  ==================  ==================  ==================

@@ -3,16 +3,18 @@ buddleia_ecc,bench_merge_latency_cycles,10
 buddleia_ecc,bench_read_latency_cycles,6
 buddleia_ecc,bench_read_mbps,68012
 buddleia_ecc,bench_write_mbps,68012
-buddleia_ecc,cell_area_um2,10622.9
+buddleia_ecc,cell_area_um2,10328.3
+buddleia_ecc,cell_power_mw,20.6063
 buddleia_ecc,core_area_um2,33537.6
 buddleia_ecc,die_area_um2,35152.8
 buddleia_ecc,excepted_endpoints,3540
 buddleia_ecc,exceptions,16
-buddleia_ecc,hold_slack_ns,0.009369
+buddleia_ecc,hold_slack_ns,0.004162
 buddleia_ecc,max_delays_ns,0.941
+buddleia_ecc,memory_power_mw,42.9419
 buddleia_ecc,period_ns,0.941
-buddleia_ecc,power_mw,73.4372
-buddleia_ecc,setup_slack_ns,0.038072
-buddleia_ecc,synth_cells,47702
-buddleia_ecc,timed_endpoints,70990
-buddleia_ecc,wire_length_um,673837
+buddleia_ecc,power_mw,63.5482
+buddleia_ecc,setup_slack_ns,0.044862
+buddleia_ecc,synth_cells,47241
+buddleia_ecc,timed_endpoints,71110
+buddleia_ecc,wire_length_um,740849
