@@ -12,8 +12,9 @@ Buddleia-ECC integration datasheet
 ``buddleia_ecc`` is a flat hard macro in the ASAP7 kit. It holds the chipkill ECC data path of
 one DDR5 channel, its six SRAM macros and its scan chains, and runs at 1.0625 GHz on
 ``clk_core``. The ports, handshakes, latencies and registers are specified in the Buddleia-ECC
-interface specification, and the design in the Buddleia-ECC specification. The figures below
-come from layout run r13 and its sign-off run, unless a row names another source.
+interface specification, and the design in the Buddleia-ECC specification. This datasheet
+describes release 1.1, whose figures come from layout run r22 and its sign-off run unless a row
+names another source. Section 10 gives what changed from release 1.0.
 
 ======================= ==============================================
 Item                    Value
@@ -21,7 +22,7 @@ Item                    Value
 Die                     213.786 x 164.430 um (35,153 um2)
 Core                    209.466 x 160.110 um, 2.16 um inside the die
 Rows                    593 rows of 0.27 um
-Placed cells            64,961, taps and the six macros included
+Placed cells            60,693, taps and the six macros included
 Supply                  0.7 V typical, one supply pair (VDD, VSS)
 Clocks                  ``clk_core`` 941 ps, ``clk_reg`` 10 ns
 Signal layers           M2 to M7
@@ -111,9 +112,10 @@ Figure                          Value        Note
 =============================== ============ ==================================================
 fakeram7_64x256 power           4 mW each    stated figure, added to its Liberty power
 fakeregfile_64x64 power         1.5 mW each  stated figure, added to its Liberty power
-Block power                     73.4 mW      typical corner, full-rate workload
-Static drop, VDD                1.99%        limit 3% (21 mV), from the M9 pins
-Static drop, VSS                2.65%        limit 3% (21 mV), from the M9 pins
+Block power                     63.5 mW      typical corner, full-rate workload
+Standard-cell power             20.6 mW      of the block power, 30.5 mW in release 1.0
+Static drop, VDD                2.00%        limit 3% (21 mV), from the M9 pins
+Static drop, VSS                2.66%        limit 3% (21 mV), from the M9 pins
 =============================== ============ ==================================================
 
 The worst drop lies on the register files in the center of the die, which draw the most current
@@ -131,18 +133,19 @@ driving the pin (``make clock-report``).
 ========== ======= ========== ========== ========== =========== ======================
 Clock      Corner  Registers  Mean       Spread     Port regs   Port regs off mean
 ========== ======= ========== ========== ========== =========== ======================
-clk_core   SS      16,300     401.0 ps   49.3 ps    2,605       at most 17.2 ps
-clk_core   FF      16,300     216.7 ps   27.1 ps    2,605       at most 9.5 ps
-clk_reg    SS      87         177.8 ps   4.4 ps     81          at most 3.4 ps
-clk_reg    FF      87         90.6 ps    3.2 ps     81          at most 2.1 ps
+clk_core   SS      16,300     276.0 ps   50.6 ps    2,599       at most 21.9 ps
+clk_core   FF      16,300     171.8 ps   32.4 ps    2,599       at most 13.1 ps
+clk_reg    SS      87         120.4 ps   2.9 ps     80          at most 1.6 ps
+clk_reg    FF      87         70.9 ps    5.4 ps     80          at most 3.1 ps
 ========== ======= ========== ========== ========== =========== ======================
 
 Port registers are those that start or end a path at a data port. They lie within 5% of the
 period (47 ps) of the mean arrival, so the port budgets of the interface specification hold at
-every pin. The timing models carry the tree without a driving cell: at the clock pin of
-``clk_core`` their insertion delay is 371.5 ps (rise) and 385.3 ps (fall) at SS, and 205.2 ps and
-212.0 ps at FF. A parent that balances its own registers against the block should use the
-model's figures, or flat timing with the SPEF.
+every pin. The timing models carry the tree without a driving cell. Their insertion delay at
+the clock pin of ``clk_core`` (``max_clock_tree_path``, the latest sink without derates) is
+269.7 ps (rise) and 279.1 ps (fall) at SS, and 175.7 ps and 183.8 ps at FF. A parent that
+balances its own registers against the block should use the model's figures, or flat timing
+with the SPEF.
 
 6 Resets
 ========
@@ -220,3 +223,51 @@ the rest of the die was not checked by the deck. The kit has no LVS deck, so LVS
 metal and vias to the cells' pins and extracts no device. The memories have typical-only views,
 so their timing carries twice the standard derate, and power and drop are estimates. No
 mixed-corner or on-chip-variation analysis beyond the flat derates of the constraints was run.
+
+10 Changes from release 1.0
+===========================
+
+Release 1.1 (layout r22) has the die, pins, clocks, modes and function of release 1.0 (layout
+r13). It gates the read pipeline, which lowers the cell power from 30.5 to 20.6 mW, and places
+57,019 cells without taps against 61,287. ``make views-compare`` holds its views to 1.0's,
+which are built by ``make handoff`` from commit e2c12a1. The LEF equals 1.0's in size and in
+every pin's name, direction, use, layer and shape, and both timing models have 1.0's pins and
+buses. The models' figures moved as listed below.
+
+The clock tree is built from SLVT buffers and is shorter than 1.0's. The insertion delays of
+the models at the ``clk_core`` pin, and the mean late arrival at the flip-flops without
+derates, are given below (ps).
+
+=============================================== ============ ============ ============ ============
+Figure                                          SS, 1.0      SS, 1.1      FF, 1.0      FF, 1.1
+=============================================== ============ ============ ============ ============
+``max_clock_tree_path``, rise                   371.5        269.7        205.2        175.7
+``max_clock_tree_path``, fall                   385.3        279.1        212.0        183.8
+``min_clock_tree_path``, rise                   306.5        211.4        170.5        136.1
+``min_clock_tree_path``, fall                   324.8        216.8        175.8        141.4
+Mean arrival at the flip-flops, rise            336.8        242.7        190.0        154.8
+=============================================== ============ ============ ============ ============
+
+The port budgets count from the mean arrival at the registers, so they hold as before. Seen from
+the pins, the block's registers are now clocked about 100 ps sooner at SS and 35 ps sooner at FF.
+A parent whose tree balances the block by the model's insertion delay takes the new figures when
+it builds its tree again. A parent that keeps 1.0's balance loses that much setup on its paths
+into the block, gains it on paths out of it, and must check hold on those.
+
+Beyond the shift, ports whose figures are worse than 1.0's by more than 1% of the period
+(9.41 ps) are counted below. The release record lists them by bus.
+
+==================================== ========== ========== ==============================================
+Figure                               SS         FF         Largest change, SS
+==================================== ========== ========== ==============================================
+Setup at an input                    1,302      771        +199.3 ps, ``dfi_a_rddata_valid``
+Hold at an input                     5          2          --
+Clock-to-output                      44         41         +313.5 ps, ``reg_rdata[29]`` (``clk_reg``)
+==================================== ========== ========== ==============================================
+
+The DFI read-valid and command-valid inputs now also drive the enables of the read pipeline's
+clock gates, whose clocks arrive ahead of the registers, so they take most of the added setup.
+The register port's read data leaves from the register block, which now lies in the south
+center, far from its pins. Both stay within their budgets at sign-off. The input capacitance
+fell for 1,237 inputs (median 1.29 to 0.69 fF), because every input buffer now stands at its
+pin, and rose by 2.1 fF at most (``scan_in[17]``).

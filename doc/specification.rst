@@ -488,6 +488,33 @@ Clock gates are ICGx1_ASAP7_75t_R cells behind ``ecc_clock_gate``, with the enab
 ``scan_en`` on SE, so every gate is open during shift. The RTL gates wide register banks that
 load under an enable, such as queue entries, FIFO entries, held line data and configuration.
 
+The read pipeline is gated as well. The DFI input register loads while read data is valid and
+in the cycle after each half 0, the read map register for a valid DFI cycle or the half-1
+phase, and each decode stage when the stage before it is valid. In release 1.0 these registers
+loaded every cycle, although the DFI carries read data in 41% of the workload's cycles, and
+their clock pins drew 6.6 mW of the 30.5 mW of standard-cell power (run r13). Each gate serves
+one local group of flip-flops, so that the clock tree can hang it near its registers. The gates
+are listed below for one subchannel.
+
+=========================================== ======= =================== =========================
+Registers                                   Gates   Flip-flops a gate   Enable
+=========================================== ======= =================== =========================
+DFI input register, one DFI device each     10      32                  ``dfi_data_load``
+Read map register, one codeword each        4       88 to 91            ``map_load``
+Decode syndrome stage, one lane each        4       80 to 83            map stage valid
+Decode locate stage, one lane each          4       84 to 87            syndrome stage valid
+Decode correct stage, one lane each         4       64 to 66            locate stage valid
+Command registers                           1       48                  command accepted
+Line classification, held and result        2       36 together         batch valid
+Error log read data                         1       32                  register access
+=========================================== ======= =================== =========================
+
+One gate over a whole bank, as first written, made the tree 74% larger and its skew three times
+as large (run r14). Every output keeps its value in every cycle, valid or not. The write path
+(merge register, encode lanes and DFI write register, 1,860 flip-flops) stays on the free
+clock, because it drives ``dfi_<s>_wrdata`` in every cycle and a gate would change the idle
+value. The RTL holds 194 clock gates in all.
+
 8 Floorplan and clocking
 ========================
 
@@ -501,10 +528,13 @@ every flip-flop counted as a scan flip-flop, plus the macro area, over the core 
 ``flow/outline.mk``. It rounds the die's height down to whole rows, so that utilization stays at
 48% or just above, and its width to the nearest site. The die may not exceed 35,300 um2.
 
-The RTL is frozen at commit 44dffc8, and the outline with it. The first frozen outline (commit
+The outline was frozen with the RTL of release 1.0 (commit 44dffc8) and is kept for release
+1.1, which must be a drop-in for 1.0. The RTL of release 1.1 is frozen at commit 664f303, which
+gates the read pipeline (section 7). Its netlist has 47,247 cells and the same flip-flops, and
+fills the kept core to 48.16% on the floorplan of run r22. The first frozen outline (commit
 5ef52d6) applied the ratio to the core and added the margins, so its die, 213.516 x 165.240 um,
-was only 1.292 times as wide as tall. The outline was derived again for the die, from the
-netlist of the current RTL, whose reset bypass is the only change since, and is given below.
+was only 1.292 times as wide as tall. The outline was derived again for the die from the netlist
+of 44dffc8, and is given below.
 
 ================================= ==================================== =================
 Quantity                          Derivation                           Value
@@ -524,8 +554,9 @@ Left above the column             135.1 - 121.6                        13.5 um
 Logic width beside the columns    (209.5 - 2 x 33.25) / 2              71.5 um per half
 ================================= ==================================== =================
 
-The floorplan of run r13 measures 48.19% after the scan swap. The floorplan check holds the die
-of the outline and of the layout to the ratio, within one site of width and one row of height.
+The floorplan of run r13 measured 48.19% after the scan swap, and that of r22 48.16%. The
+floorplan check holds the die of the outline and of the layout to the ratio, within one site of
+width and one row of height.
 The macros take 20% of the core, so the standard cells fill about 35% of the rest. The 13.5 um
 above the macro columns hold the halos and the north band where it passes over the center.
 
@@ -553,19 +584,38 @@ macros obstruct M1 to M4 only, so wires that cross the center, such as B's comma
 configuration wires, use M5 to M7. Each macro keeps a channel on its pin side wide enough for the
 merge wiring, and halos elsewhere.
 
-The placed cells of run r13 are shown below by unit, in the same colours for both subchannels
+Release 1.0 had no placement regions. Its placer put each expected queue in a north corner, away
+from the command pins and from the line classification that reads it, and each return FIFO
+along the outer edge at mid height, 50 um or more from the fabric pins that it serves (run r13).
+The ten worst setup paths ran from ``fab_a_rd_ready`` to the clock gates of A's FIFO entries,
+and the two FIFOs carried 18% of the routed wire.
+
+Each expected queue is now held to a 45 x 45 um region on the outer edge of its half, just below
+the north band, by an inclusive region (``flow/unit_guides.tcl``) whose members are the queue's
+registers and clock gates, found by instance name after the scan swap. Other cells may share the
+region, and logic follows its registers by wire length. With the queues held there, the placer
+takes each return FIFO to the north corner of its half, by the fabric pins, without a region of
+its own. A region for the FIFOs as well, in the north band over the full width of each half
+(run r20), lengthened the placed wire by 38% and the routed wire by 69%, and left 5,535 gcell
+edges over their adjusted capacity where the fabric write data crosses the FIFO, so the plan's
+north band holds the FIFO by the data flow rather than by a region. At global placement on the
+same netlist, the FIFO region alone cost 24% of the wire and the queue region alone 7%.
+
+The placed cells of run r22 are shown below by unit, in the same colours for both subchannels
 (``make unit-picture``). Logic takes the unit of the registers and macros that it drives, and
 cells that layout added are grey.
 
 .. image:: placement_units.png
    :width: 600
 
-The nibble maps fill the south band, and the decode lanes stand above them on the outer side of
-each half, as planned. The return FIFO lies along each outer edge between the decode lanes and
-the expected queue, which takes the north corners, rather than in the north band, and the merge
-and write logic wraps around the macro columns up to the fabric pins. The encode lanes sit at the
-lower corners of the macro columns, next to the write data's way to the south band. B's error log
-is placed west of the center line, beside the register block that reads it.
+The nibble maps fill the south band, the decode lanes stand above them on the outer side of
+each half, the expected queues above those, and the return FIFOs in the north corners. The merge
+and write logic wraps around the macro columns up to the fabric pins, and the encode lanes sit
+beside the columns, next to the write data's way to the south band. The error logs and the
+register block lie in the south center below the macro columns rather than on the west edge.
+The register port runs at 10 ns, so the longer wires to its pins cost no timing. The legalized
+placement of r22 has 665,406 um of half-perimeter wire against 627,343 um in r13, and global
+routing ends with 32 gcell edges over their adjusted capacity, each with free tracks (7 in r13).
 
 DFI pins are ordered by nibble lane, so that the 32 bits of one device over a cycle lie
 together. Each nibble map is then a crossbar across its half, which makes the center of each
@@ -589,10 +639,27 @@ East    ``scan_*``                       66     161 um     M4, 48 nm    51
 ----------------------
 
 The ``clk_core`` tree is rooted near the die center. Its sinks are clock gates and flip-flops,
-and the six macros hang on the same tree as the registers rather than on a tree of their own.
-Port registers must arrive within 5% of the period (47 ps) of the mean insertion delay, so that
-the port budgets hold at every pin. The ``clk_reg`` domain holds only the register port side,
-which is placed by its pins on the west edge.
+and the six macros hang on the same tree as the registers rather than on a tree of their own,
+each behind a buffer of at least BUFx8. Port registers must arrive within 5% of the period
+(47 ps) of the mean insertion delay, so that the port budgets hold at every pin. The clock slew
+at a register may reach 60 ps at the typical corner. The tree builder aims its leaves below that
+and spans each leaf over at most 25 um, because a leaf of 40 return FIFO flip-flops over 39 x 16
+um read 72.6 ps (run r16). The ``clk_reg`` domain holds only the register port side.
+
+The tree of run r22 is given below (``make clock-report``: late arrivals at the registers with
+the final parasitics, from a BUFx4_ASAP7_75t_L driving the pin). The tree builder takes its
+buffers from the SLVT library, so the tree is shorter than in release 1.0, whose buffers were
+RVT.
+
+========== ======= ============ ============ ============ =====================================
+Clock      Corner  Mean, r13    Mean, r22    Spread, r22  Port registers off the mean, r22
+========== ======= ============ ============ ============ =====================================
+clk_core   SS      401.0 ps     276.0 ps     50.6 ps      at most 21.9 ps
+clk_core   FF      216.7 ps     171.8 ps     32.4 ps      at most 13.1 ps
+clk_reg    SS      177.8 ps     120.4 ps     2.9 ps       at most 1.6 ps
+clk_reg    FF      90.6 ps      70.9 ps      5.4 ps       at most 3.1 ps
+========== ======= ============ ============ ============ =====================================
+
 
 9 Power and IR drop
 ===================
@@ -609,81 +676,139 @@ The macro power used for the analysis is an estimate: each macro draws the figur
 the internal power that its Liberty view gives at the workload's activity.
 
 ===================== ======== ========== ==================== ==============================
-Macro                 Count    Stated     Stated, total        With Liberty power, run r13
+Macro                 Count    Stated     Stated, total        With Liberty power, run r22
 ===================== ======== ========== ==================== ==============================
-fakeram7_64x256       4        4 mW       16 mW                7.1 mW each
+fakeram7_64x256       4        4 mW       16 mW                7.0 to 7.1 mW each
 fakeregfile_64x64     2        1.5 mW     3 mW                 7.4 mW each
 ===================== ======== ========== ==================== ==============================
 
-The macros draw about 43 mW of the block's 73 mW in run r13, in the center columns. Standard-cell
-power comes from the activity of the workload run. The register files draw the most current for
-their size, and the worst drop lies on them: 1.99% on VDD and 2.65% on VSS in run r13.
+The macros draw about 43 mW of the block's 63.5 mW in run r22, in the center columns, and the
+standard cells 20.6 mW, against 30.5 mW in release 1.0 (run r13). Release 1.1 must keep the
+cell power at or below 27.4 mW, 10% under 1.0's; the macros' share rests on their typical views
+and the stated figures and is recorded beside it without a bound. Standard-cell power comes from
+the activity of the workload run, in which the DFI carries read data in 41% of the cycles. The
+register files draw the most current for their size, and the worst drop lies on them: 2.00% on
+VDD and 2.66% on VSS in run r22 (1.99% and 2.65% in r13).
+
+The cell power of the two runs is split below by the sign-off's groups (mW).
+
+=========================== ========== ==========
+Group                       r13        r22
+=========================== ========== ==========
+Sequential                  15.14      9.70
+Combinational               10.84      7.35
+Clock network               4.51       3.55
+Leakage, cells and macros   0.82       0.86
+=========================== ========== ==========
+
+Gating the read pipeline (section 7) cuts the registers' clock-pin power and the switching of
+their idle data and logic, which the workload drives with random data between reads. The clock
+tree draws less, although it has more buffers, because the gated leaves rest while their data
+is idle.
 
 10 Size
 =======
 
-The planned size is about 48,000 synthesized cells and 65,000 placed cells, plus the six macros.
-The first estimate, about 52,000 placed cells, rested on 34,000 synthesized cells and 30 to 40%
-growth in layout. The first full synthesis gave 48,745 cells, and ``DECODE_LANES = 4`` is fixed by
-the throughput target, so the plan follows the synthesized block. The size limit of the
-sign-off (104,000 cells, of which the synthesized netlist may reach 1.5 times) is a ceiling, set
-at twice the estimate because synthesis settings alone move the count by half. It does not state
-the planned size.
+The planned size of release 1.0 was about 48,000 synthesized cells and 65,000 placed cells, plus
+the six macros. The first estimate, about 52,000 placed cells, rested on 34,000 synthesized cells
+and 30 to 40% growth in layout. The first full synthesis gave 48,745 cells, and
+``DECODE_LANES = 4`` is fixed by the throughput target, so the plan followed the synthesized
+block. Release 1.1 must place at most 58,300 cells without taps (``placed_cells``), 5% under
+1.0's 61,287, and the plan is that of run r22: about 47,000 synthesized and 57,000 placed cells
+without taps and macros. The size limit of the sign-off (104,000 cells, of which the synthesized
+netlist may reach 1.5 times) is a ceiling, set at twice the estimate because synthesis settings
+alone move the count by half. It does not state the planned size.
 
-The synthesized netlist of the frozen RTL holds the cells below.
+The synthesized netlists of the two frozen RTLs hold the cells below (cells, area in um2).
 
-=================================== ============ ============
-Kind                                Cells        Area, um2
-=================================== ============ ============
-Flip-flops                          16,381       4,777
-Clock gates                         134          35
-Buffers and inverters               8,923        395
-Other logic                         22,231       3,054
-Tie cells                           33           1
-Macros                              6            6,693
-Total                               47,708       14,955
-=================================== ============ ============
+=================================== ================== ==================
+Kind                                44dffc8 (1.0)      664f303 (1.1)
+=================================== ================== ==================
+Flip-flops                          16,381 (4,777)     16,381 (4,777)
+Clock gates                         134 (35)           194 (51)
+Buffers and inverters               8,923 (395)        8,460 (375)
+Other logic                         22,231 (3,054)     22,173 (3,052)
+Tie cells                           33 (1)             33 (1)
+Macros                              6 (6,693)          6 (6,693)
+Total                               47,708 (14,955)    47,247 (14,949)
+=================================== ================== ==================
 
 Layout adds taps, port buffers, repair, the clock tree and hold cells. The next table counts the
-placed cells of run r13 by kind at each saved stage (``make size-report``). Logic is the
-synthesized netlist's own cells, and repair is the buffers and rebuilt gates of design and setup
-repair. Filler and decap cells are not counted.
+placed cells by kind at each saved stage (``make size-report``), for run r13 and, after the
+slash, run r22. Logic is the synthesized netlist's own cells, and repair is the buffers and
+rebuilt gates of design and setup repair. Filler and decap cells are not counted.
 
-================= ======== ====== ===== ====== ====== ======= ====== ========
-Stage             Logic    Taps   Ties  Clock  Ports  Repair  Hold   Placed
-================= ======== ====== ===== ====== ====== ======= ====== ========
-Synthesized       47,708   0      0     0      0      0       0      47,708
-Floorplan         47,672   3,668  38    0      0      41      2      51,421
-Placement         47,543   3,668  4     0      2,669  5,359   0      59,243
-Clock tree        47,364   3,668  4     750    2,669  4,867   3,056  62,378
-Global route      47,362   3,668  4     750    2,669  4,907   4,727  64,087
-Detailed route    47,362   3,668  4     750    2,669  4,907   4,727  64,087
-ECO               47,362   3,668  4     750    2,670  4,907   5,600  64,961
-================= ======== ====== ===== ====== ====== ======= ====== ========
+================= =============== ====== ==== ============ ============ ============ ============ ===============
+Stage             Logic           Taps   Ties Clock        Ports        Repair       Hold         Placed
+================= =============== ====== ==== ============ ============ ============ ============ ===============
+Synthesized       47,708/47,247   0      0    0            0            0            0            47,708/47,247
+Floorplan         47,672/47,212   3,668  38   0            0            41/16        2/1          51,421/50,935
+Placement         47,543/47,199   3,668  4    0            2,669/2,674  5,359/1,930  0            59,243/55,475
+Clock tree        47,364/47,111   3,668  4    750/1,521    2,669/2,674  4,867/3,733  3,056/1,723  62,378/60,434
+Global route      47,362/47,111   3,668  4    750/1,521    2,669/2,674  4,907/3,736  4,727/1,951  64,087/60,665
+Detailed route    47,362/47,111   3,668  4    750/1,521    2,669/2,674  4,907/3,736  4,727/1,951  64,087/60,665
+ECO               47,362/47,111   3,668  4    750/1,521    2,670/2,674  4,907/3,736  5,600/1,979  64,961/60,693
+================= =============== ====== ==== ============ ============ ============ ============ ===============
 
-Every signal port gets a buffer, which gives the 2,669 port buffers. Repair adds most of its
-cells at placement, where long nets across the halves get buffers, and rebuilds some of them
-after the tree. Layout removes 346 synthesized cells (199 buffers and inverters, 33 tie cells and
-114 other gates), so the final layout holds 47,708 + 17,599 - 346 = 64,961 placed cells.
+Every signal port gets a buffer, which stands at its pin. In r13 timing-driven placement added
+5,359 repair buffers, mostly fan-out trees inside one unit, and most of them stayed to the end.
+In r22 the placer only weights nets by slack (``GPL_KEEP_OVERFLOW`` at 0), and the resize step
+and the tree stage buffer what slew and setup need. The tree has 1,521 buffers against 750: its
+leaves span at most 25 um, to keep the return FIFOs' clock slew under the sign-off's 60 ps, and
+the 60 local clock gates of the read pipeline each carry a small subtree. Hold cells fall from
+5,600 to 1,979. The final layout of r22 holds 47,247 + 13,582 - 136 = 60,693 placed cells.
+Without the taps and the six macros, the sign-off counts 57,019 (``placed_cells``).
 
 Hold repair pads paths whose launch and capture clocks arrive far apart. Each hold cell is
-counted once, by the first class below that its chain of delay cells and buffers reaches.
+counted once, by the first class below that its chain of delay cells and buffers reaches, in
+run r13 (release 1.0) and run r22.
 
-============================================ ========== ============ ===========
-Endpoint class                               Hold cells Delay cells  End pins
-============================================ ========== ============ ===========
-Scan inputs (SI of a scan flip-flop)         1,160      952          900
-Memory inputs                                963        778          1,049
-Port registers (from an input, to an output) 3,025      1,983        1,329
-Register to register                         452        227          551
-All                                          5,600      3,940        3,829
-============================================ ========== ============ ===========
+============================================ ========== ==========
+Endpoint class                               r13        r22
+============================================ ========== ==========
+Scan inputs (SI of a scan flip-flop)         1,160      98
+Memory inputs                                963        586
+Port registers (from an input, to an output) 3,025      1,270
+Register to register                         452        25
+All                                          5,600      1,979
+============================================ ========== ==========
 
-The port registers take the most. The port budgets set a minimum delay of 0 at every input, so
-data from an input pin reaches its register before the clock has crossed the tree, and each such
-path is padded by about the insertion delay. The memories need about 50 ps of hold at every
-input. The synthesized netlist itself is larger than the first estimate. The cells of one subchannel,
-synthesized alone in both builds of the first RTL, are listed below.
+An input's budget counts from the clock's arrival at a reference register near the mean of the
+tree (``at_mean_arrival``), so the insertion delay itself cancels. A port register's hold path
+must cover its own late clock arrival less the reference register's early arrival, the library
+hold time and the 8 ps uncertainty, less its own input path, and the 6 ps margin on top.
+``make port-hold`` splits every hold path from a data input of ``clk_core`` in this way, one
+corner a session with the hand-off parasitics. The medians at FF are given below (ps).
+
+=================================================== ================ ================
+Part of the hold path, FF                           r13              r22
+=================================================== ================ ================
+Clock difference, capture late less reference early 32.2             23.8
+Library hold time                                   6.3              5.6
+Uncertainty                                         8.0              8.0
+Input path without hold cells                       34.2             19.7
+Hold cells                                          48.8             26.6
+Slack                                               40.4             10.6
+Paths more than 20 ps over the margin               1,386 of 1,386   103 of 1,408
+=================================================== ================ ================
+
+The clock difference is the early and late derates of 5% on the two clock paths, about a tenth
+of the tree's latency, and the skew between the two registers. In r13 the median path needed
+about 18 ps of hold cells with the margin and got 49 ps. The tree stage padded in whole delay
+cells and kept some slack in hand, and global routing padded 1,671 more cells on an estimate
+that read these paths worse than the extraction did. Release 1.1 pads hold behind the tree and
+in the ECO stage only, and keeps nothing in hand at ends that meet the margin. In r22 the median
+path needs about 24 ps with the margin and gets 27 ps, 4.6 ps over the margin. Its input buffer
+stands at the pin, so the input path before the hold cells is shorter than in r13, and its tree
+of SLVT buffers is 125 ps shorter at SS and 45 ps at FF (mean arrival at the registers). The
+report picks its reference register as the router reads the constraints, which is not the
+sign-off's register, and reads the least slack at FF as -0.1 ps. The sign-off timing finds no
+hold miss in r22.
+
+The memories need about 50 ps of hold at every input.
+
+The synthesized netlist of release 1.0 was larger than the first estimate. The cells of one
+subchannel, synthesized alone in both builds of the first RTL, are listed below.
 
 =================================================== ============ ============
 Unit                                                4 lanes      3 lanes
@@ -745,24 +870,26 @@ The sign-off command also plants mutants in the RTL and runs the bench against e
 bench of run r12 it caught 29 of 30 over all logic and 19 of 20 in the control logic. The
 surviving control mutant took the reset out of the enable of the return FIFO's output clock gate,
 so that the returned-data outputs kept the fields of the last half through a core reset. The
-interface now states that these outputs read 0 in a core reset, and the resets run checks it;
-with that check the mutants run caught 29 of 30 and 20 of 20, the new check failing on that
-mutant in the resets run. The one survivor left inverts the reset value of ``delay1_valid_q`` in
-the MERGE delay line. That flag only opens the clock of the line's second stage, a data register
-without reset that every MERGE loads again from the first stage before it is read, so a load
-during the reset reaches no output: the mutant is equivalent to the design, and no test can
-catch it.
+interface now states that these outputs read 0 in a core reset, and the resets run checks it.
+On the RTL of release 1.0 the mutants run then caught 29 of 30 and 20 of 20. The one survivor
+inverted the reset value of ``delay1_valid_q`` in the MERGE delay line, which only opens the
+clock of a data register that every MERGE loads again before it is read, so it is equivalent to
+the design. On the RTL of release 1.1 the draw changed, and the recorded run of r22 caught 30 of
+30 and 20 of 20. Two further control mutants were proved equivalent and replaced, and one, which
+only holds the DFI register's new gate open in every cycle, was set aside by the sign-off's rule
+for power-saving enables.
 
-The bench runs reach 99.67% of the RTL's lines and 95.98% of its branches, as the sign-off
-command measures them. ``make toggle-coverage`` builds the bench with toggle counters and runs
-every bench run. It counts a named bit of the RTL as covered once it has both risen and fallen,
-and 25,411 of 25,533 bits (99.5%) are. The bits left are the scan ports, which do not move in
-functional mode, the constant bits of the ID register and of unused status bits, and a few that
-never change (the constant upper bits of each encode lane's poison pattern, the upper batch bit
-and mask bits of the line classification, which has two batches in the 4-lane build, and the top
-bit of the return FIFO's count, which never reaches 8).
+The bench runs reach 99.68% of the RTL's lines (616 of 618) and 95.92% of its branches (235 of
+245) in the recorded run of r22, as the sign-off command measures them. ``make toggle-coverage``
+builds the bench with toggle counters and runs every bench run. It counts a named bit of the RTL
+as covered once it has both risen and fallen, and 25,479 of 25,602 bits (99.5%) are. The bits
+left are the scan ports, which do not move in functional mode, the constant bits of the ID
+register and of unused status bits, and a few that never change (the constant upper bits of each
+encode lane's poison pattern, the upper batch bit and mask bits of the line classification,
+which has two batches in the 4-lane build, and the top bit of the return FIFO's count, which
+never reaches 8).
 
-The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r13 a scan shift
+The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r22 a scan shift
 simulation through every chain (32 chains, 16,377 flip-flops) and a four-state simulation in
 which no control output may be unknown after reset both pass. The sign-off command also runs the
 bench on the synthesized and the routed netlist from random starts.
