@@ -20,6 +20,8 @@ import klayout.db as db
 
 # Coverage is counted in squares of the die this wide
 CELL_UM = 2.0
+# The deck's windows
+WINDOW_UM = 10.0
 # A clip keeps every cell that crosses its window, so its box is taken in
 # by this much on each side
 OVERHANG_UM = 1.0
@@ -66,6 +68,9 @@ def main():
     covered = None
     verdicts = []
     die = None
+    # A window that two runs draw gives the same clip, so distinct clip boxes
+    # count distinct windows.
+    drawn = set()
     for run in arguments.runs:
         clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not clips:
@@ -80,6 +85,7 @@ def main():
         own = set()
         for clip in clips:
             left, bottom, right, top, width, height = clip_box(clip)
+            drawn.add((round(left, 1), round(bottom, 1), round(right, 1), round(top, 1)))
             left, bottom, right, top = left + OVERHANG_UM, bottom + OVERHANG_UM, right - OVERHANG_UM, top - OVERHANG_UM
             if die is None:
                 die = (width, height)
@@ -98,6 +104,8 @@ def main():
             print(f"  {text}")
 
     total = columns * rows
+    windows = math.ceil(die[0] / WINDOW_UM) * math.ceil(die[1] / WINDOW_UM)
+    print(f"windows drawn: {len(drawn)} distinct of the die's {windows} of {WINDOW_UM:g} um")
     print(f"together: {100.0 * len(covered) / total:.1f}% of the die in squares of {CELL_UM:g} um "
           f"({len(covered)} of {total}); map, north up, # covered:")
     for row in reversed(range(rows)):
