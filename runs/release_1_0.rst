@@ -9,8 +9,8 @@ Release 1.0: layout r13, e2c12a1
 1 Run
 =====
 
-Release 1.0 is commit e2c12a1, tagged ``v1.0``. Its layout is run r13 (flow
-files of commit 00e43d1, RTL of commit 44dffc8). Later commits up to the tag
+Release 1.0 is commit e2c12a1. Its layout is run r13 (flow files of commit
+00e43d1, RTL of commit 44dffc8). Later commits up to e2c12a1
 added the hand-off scripts (``flow/abstract.tcl``, ``flow/extract.tcl``,
 ``flow/handoff_sdc.tcl``), reports, checks, documents and testbench runs,
 and left every file that builds the layout unchanged. From a clean checkout
