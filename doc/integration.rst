@@ -218,11 +218,12 @@ domain resets follow the reset pins directly.
 9 Not checked
 =============
 
-The sign-off command ran the kit's DRC deck on 75 of the die's 374 windows, which it draws, and
-the rest of the die was not checked by the deck. The kit has no LVS deck, so LVS traces the GDS's
-metal and vias to the cells' pins and extracts no device. The memories have typical-only views,
-so their timing carries twice the standard derate, and power and drop are estimates. No
-mixed-corner or on-chip-variation analysis beyond the flat derates of the constraints was run.
+The sign-off command runs the kit's DRC deck on 75 of the die's 374 windows, which it draws. On
+release 1.1 the recorded run and eight further draws passed on 257 distinct windows, and the other
+117, among them those over the macro columns, were not checked by the deck. The kit has no LVS
+deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device. The
+memories have typical-only views, so their timing carries twice the standard derate, and power
+and drop are estimates. No mixed-corner or on-chip-variation analysis beyond the flat derates of the constraints was run.
 
 10 Changes from release 1.0
 ===========================
