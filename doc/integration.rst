@@ -223,7 +223,8 @@ release 1.1 the recorded run and eight further draws passed on 257 distinct wind
 117, among them those over the macro columns, were not checked by the deck. The kit has no LVS
 deck, so LVS traces the GDS's metal and vias to the cells' pins and extracts no device. The
 memories have typical-only views, so their timing carries twice the standard derate, and power
-and drop are estimates. No mixed-corner or on-chip-variation analysis beyond the flat derates of the constraints was run.
+and drop are estimates. No mixed-corner or on-chip-variation analysis beyond the flat derates of
+the constraints was run.
 
 10 Changes from release 1.0
 ===========================
