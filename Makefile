@@ -182,6 +182,34 @@ $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # ============================================================================
+# Release 1.2: error log ECO on the routed database of release 1.1
+# ============================================================================
+
+# The patches apply to a copy of the frozen RTL and bench, which the ECO's
+# own synthesis and sign-off configuration read.
+ECO_VARIANT := log_overflow
+ECO_DIR     := $(ROOT)/build/$(ECO_VARIANT)
+ECO_SOURCE  := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard $(addprefix $(ROOT)/eco/,rtl.patch model.patch bench.patch))
+ECO_RTL     := $(ECO_SOURCE)/rtl/ecc_pkg.sv \
+               $(filter-out $(ECO_SOURCE)/rtl/ecc_pkg.sv,$(patsubst $(ROOT)/%,$(ECO_SOURCE)/%,$(sort $(wildcard $(ROOT)/rtl/*.sv))))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCE)/patched
+
+$(STAMPS)/eco_sources.sha: FORCE
+	$(call stamp,$(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv $(ECO_PATCHES)),)
+
+$(ECO_SOURCE)/patched: $(STAMPS)/eco_sources.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
