@@ -209,6 +209,64 @@ $(ECO_SOURCE)/patched: $(STAMPS)/eco_sources.sha
 	done
 	touch $@
 
+# Synthesis of the patched RTL, by the frozen script, which equivalence and
+# the ECO's netlist edit read
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).synth.v
+
+$(STAMPS)/eco_synth.sha: $(ECO_SOURCE)/patched FORCE
+	$(call stamp,$(ECO_RTL) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(FLOW_SDC),$(TOP))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_SYNTH)
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(ECO_SYNTH) \
+	  SYNTH_THREADS=$(THREADS) $(SYNTH_COMMAND) > $(ECO_SYNTH)/synth.log 2>&1 || \
+	  { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+# The edit list: the smallest change of the 1.1 netlist that computes what
+# the patched RTL's netlist computes at every register, clock gate, memory
+# and port. The search is confined to the error logs' registers.
+LOG_ECO_RESULTS := $(BUILD)/results/asap7/$(TOP)/$(ECO_VARIANT)
+LOG_ECO_LOGS    := $(BUILD)/logs/asap7/$(TOP)/$(ECO_VARIANT)
+LOG_ECO_REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(ECO_VARIANT)
+LOG_ECO_EDIT    := $(ECO_DIR)/edit.tcl
+LOG_ECO_SCOPE   := ^u_sub_[ab]\.u_error_log\.
+
+$(STAMPS)/log_eco_edit_list.sha: $(ECO_NETLIST) $(ECO_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_NETLIST) $(ECO_RESULTS)/6_final.v $(ROOT)/scripts/eco_patch.py,$(LOG_ECO_SCOPE))
+
+$(LOG_ECO_EDIT): $(STAMPS)/log_eco_edit_list.sha
+	python3 $(ROOT)/scripts/eco_patch.py --base $(ECO_RESULTS)/6_final.v --target $(ECO_NETLIST) \
+	  --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --scope '$(LOG_ECO_SCOPE)' --prefix eco12 \
+	  --edit $@ > $(ECO_DIR)/eco_patch.log 2>&1 || { tail -20 $(ECO_DIR)/eco_patch.log; rm -f $@; exit 1; }
+	grep -v '^  changed' $(ECO_DIR)/eco_patch.log
+
+# Edit, scan stitch, placement and global route of the changed nets, on the
+# eco variant's final database
+$(STAMPS)/log_eco_edit.sha: $(LOG_ECO_EDIT) FORCE
+	$(call stamp,$(LOG_ECO_EDIT) $(STAMPS)/eco.sha $(ROOT)/flow/log_eco_edit.tcl $(ROOT)/flow/global_route.tcl,)
+
+$(LOG_ECO_RESULTS)/6_eco_edit.odb: $(STAMPS)/log_eco_edit.sha
+	@mkdir -p $(LOG_ECO_RESULTS) $(LOG_ECO_LOGS)
+	LOG_ECO_RESULTS=$(LOG_ECO_RESULTS) LOG_ECO_EDIT=$(LOG_ECO_EDIT) LOG_ECO_SCAN_BASE=$(REPORTS)/scan_chains.txt \
+	  $(ORFS) FLOW_VARIANT=eco LOG_DIR=$(LOG_ECO_LOGS) REPORTS_DIR=$(LOG_ECO_REPORTS) \
+	  run RUN_SCRIPT=$(ROOT)/flow/log_eco_edit.tcl RUN_LOG_NAME_STEM=8_1_eco_edit
+
+# Detailed route, timing of the changed paths, fill, final report and GDS
+$(STAMPS)/log_eco_route.sha: $(LOG_ECO_RESULTS)/6_eco_edit.odb FORCE
+	$(call stamp,$(STAMPS)/log_eco_edit.sha $(ROOT)/flow/log_eco_route.tcl,)
+
+$(LOG_ECO_RESULTS)/6_final.odb: $(STAMPS)/log_eco_route.sha
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/log_eco_route.tcl RUN_LOG_NAME_STEM=8_2_eco_route
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+.PHONY: log-eco log-eco-edit
+log-eco-edit: $(LOG_ECO_RESULTS)/6_eco_edit.odb
+log-eco: $(LOG_ECO_RESULTS)/6_final.odb
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
@@ -223,21 +281,27 @@ $(ECO_SOURCE)/patched: $(STAMPS)/eco_sources.sha
 # with only its corner's libraries and SPEF loaded, from the functional
 # constraints without their driving cells. Logs go to VIEW_WORK, and the
 # flow's own folders are only read.
-HANDOFF    := $(ROOT)/build/handoff
-VIEW_WORK  := $(ROOT)/build/views
+# LAYOUT names the flow variant that the views come from: eco for release
+# 1.1, or the ECO's own variant (make handoff LAYOUT=log_overflow).
+LAYOUT         ?= eco
+LAYOUT_RESULTS := $(BUILD)/results/asap7/$(TOP)/$(LAYOUT)
+LAYOUT_SUFFIX  := $(if $(filter eco,$(LAYOUT)),,_$(LAYOUT))
+LAYOUT_SCAN    := $(if $(filter eco,$(LAYOUT)),$(REPORTS),$(LAYOUT_RESULTS))/scan_chains.txt
+HANDOFF    := $(ROOT)/build/handoff$(LAYOUT_SUFFIX)
+VIEW_WORK  := $(ROOT)/build/views$(LAYOUT_SUFFIX)
 VIEW_SDC   := $(VIEW_WORK)/$(TOP)_views.sdc
 VIEW_FILES := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc _shift.sdc _scan_chains.txt)
 
 # A script in the flow's environment on the final layout, its log, and
 # further settings
-view_run = $(ORFS) FLOW_VARIANT=eco LOG_DIR=$(VIEW_WORK) REPORTS_DIR=$(VIEW_WORK) $(3) \
+view_run = $(ORFS) FLOW_VARIANT=$(LAYOUT) LOG_DIR=$(VIEW_WORK) REPORTS_DIR=$(VIEW_WORK) $(3) \
   run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -20 $(VIEW_WORK)/$(2).log; false; }
 
 handoff: $(VIEW_FILES)
 
-$(HANDOFF)/$(TOP)_slow.spef: $(ECO_RESULTS)/6_final.odb $(ROOT)/flow/extract.tcl
+$(HANDOFF)/$(TOP)_slow.spef: $(LAYOUT_RESULTS)/6_final.odb $(ROOT)/flow/extract.tcl
 	@mkdir -p $(HANDOFF) $(VIEW_WORK)
-	VIEW_DEF=$(ECO_RESULTS)/6_final.def VIEW_SPEF=$@ \
+	VIEW_DEF=$(LAYOUT_RESULTS)/6_final.def VIEW_SPEF=$@ \
 	  $(call view_run,$(ROOT)/flow/extract.tcl,extract,OPENROAD_EXE=openroad NUM_CORES=1)
 
 $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
@@ -255,18 +319,18 @@ $(HANDOFF)/$(TOP)_fast.lib: $(HANDOFF)/$(TOP)_fast.spef $(VIEW_SDC) $(ROOT)/flow
 	VIEW_CORNER=fast VIEW_SPEF=$< VIEW_SDC=$(VIEW_SDC) VIEW_LIB=$@ VIEW_LEF= \
 	  $(call view_run,$(ROOT)/flow/abstract.tcl,abstract_fast)
 
-$(HANDOFF)/$(TOP).gds: $(ECO_RESULTS)/6_final.odb
+$(HANDOFF)/$(TOP).gds: $(LAYOUT_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
 
-$(HANDOFF)/$(TOP).v: $(ECO_RESULTS)/6_final.odb
+$(HANDOFF)/$(TOP).v: $(LAYOUT_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(ECO_RESULTS)/6_final.v $@
+	cp $(LAYOUT_RESULTS)/6_final.v $@
 
 # Chain, position from scan_in, and flip-flop, as stitched after placement
-$(HANDOFF)/$(TOP)_scan_chains.txt: $(ECO_RESULTS)/6_final.odb
+$(HANDOFF)/$(TOP)_scan_chains.txt: $(LAYOUT_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(REPORTS)/scan_chains.txt $@
+	cp $(LAYOUT_SCAN) $@
 
 # Each mode's constraints, written back from a session on the final layout
 # so that they stand without the project's helper script
@@ -286,7 +350,7 @@ views-check: handoff
 	VIEW_NETLIST=$(HANDOFF)/$(TOP).v VIEW_SPEF=$(HANDOFF)/$(TOP)_slow.spef VIEW_TIMING=$(VIEW_TIMING) \
 	VIEW_TIMING_SDC=$(ROOT)/constraints/$(TOP)_func.sdc VIEW_PORTS="$(VIEW_PORTS)" \
 	  $(call view_run,$(ROOT)/scripts/views_timing.tcl,views_timing) || status=1; \
-	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF)/$(TOP).lef --def $(ECO_RESULTS)/6_final.def \
+	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF)/$(TOP).lef --def $(LAYOUT_RESULTS)/6_final.def \
 	  --netlist $(HANDOFF)/$(TOP).v --slow $(HANDOFF)/$(TOP)_slow.lib --fast $(HANDOFF)/$(TOP)_fast.lib \
 	  --sdc $(ROOT)/constraints/$(TOP)_func.sdc --timing $(VIEW_TIMING) || status=1; \
 	exit $$status
@@ -367,30 +431,44 @@ timing: $(BUILD)/results/asap7/$(TOP)/$(TIMING_VARIANT)/$(STAGE).odb
 	  RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)_$(TIMING_CORNER)
 
 # Clock skew and insertion delay at the registers of the final layout
-clock-report: $(ECO_RESULTS)/6_final.odb
+clock-report: $(LAYOUT_RESULTS)/6_final.odb
 	for corner in slow fast; do \
-	  CLOCK_SDC=$(ROOT)/constraints/$(TOP)_func.sdc $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner \
+	  CLOCK_SDC=$(ROOT)/constraints/$(TOP)_func.sdc $(ORFS) FLOW_VARIANT=$(LAYOUT) CORNERS=$$corner \
 	    run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
 	done
 
-# Every stage from the checkout to the GDS, the ECO included, then the
-# sign-off command, the project's own checks on the final layout, and the
-# hand-off views with their check. Each
-# part runs, and the target fails if any of them failed. SIGNOFF_ARGS passes
-# options to the command: --record writes the run's figures to
+# Every stage from the checkout to the GDS, both ECOs included, then the
+# sign-off command on release 1.1's layout and on the error log ECO, the
+# project's own checks on both layouts (the ECO's equivalence against the
+# patched RTL), and the hand-off views of both with their check. Each part
+# runs, and the target fails if any of them failed. SIGNOFF_ARGS passes
+# options to the command: --record writes the runs' figures to
 # runs/signoff.csv, to be committed.
 SIGNOFF_OUT  := $(ROOT)/build/signoff/full
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
                 SLVT_INPUT=$(ECO_RESULTS)/6_final.def XCHECK_DESIGN=netlist
-signoff: eco
+LOG_ECO_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=log-eco CHECK_ODB=$(LOG_ECO_RESULTS)/6_final.odb \
+                  CHECK_DIR=$(ROOT)/build/checks_$(ECO_VARIANT) SLVT_INPUT=$(LOG_ECO_RESULTS)/6_final.def \
+                  XCHECK_DESIGN=netlist EQUIV_RTL="$(ECO_RTL)" SYNTH_STAGES=$(ECO_SYNTH)/stages \
+                  SCAN_RECORD=$(LOG_ECO_RESULTS)/scan_chains.txt
+ECO_CONFIG   := $(ROOT)/signoff/$(TOP)_$(ECO_VARIANT).toml
+signoff: eco log-eco
 	@status=0; \
 	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
+	(cd $(ROOT) && signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)_$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-report LAYOUT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory $(LOG_ECO_CHECKS) checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory views-check LAYOUT=$(ECO_VARIANT) || status=1; \
 	exit $$status
+
+.PHONY: log-eco-checks
+log-eco-checks:
+	$(MAKE) --no-print-directory $(LOG_ECO_CHECKS) checks
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -407,14 +485,18 @@ FORCE:
 SIGNOFF_CONFIG := $(ROOT)/signoff/$(TOP).toml
 CI_OUT         := $(ROOT)/build/signoff
 
-.PHONY: ci test-model test-function test-early
+.PHONY: ci test-model test-function test-function-eco test-early
 test-model:
 	python3 -m pytest -q $(ROOT)/model
 
 test-function:
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
+# The same groups on the patched copy of the error log ECO
+test-function-eco: eco-sources
+	cd $(ROOT) && signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$(ECO_VARIANT)
+
 test-early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
 
-ci: test-model test-function flow-ci checks test-early
+ci: test-model test-function test-function-eco flow-ci checks test-early

@@ -24,6 +24,7 @@ SCAN_OUTPUTS    := scan_out
 EQUIV_BUDGET_S  ?= 300
 
 SCAN_RECORD   ?= $(REPORTS)/scan_chains.txt
+EQUIV_RTL     ?= $(RTL)
 XCHECK_DESIGN ?= rtl
 SLVT_INPUT    ?= $(RESULTS)/$(CHECK_STAGE).def
 SLVT_LIMIT    ?= 28
@@ -63,7 +64,7 @@ equiv: check-netlist
 	@mkdir -p $(CHECK_DIR)/equiv
 	python3 $(ROOT)/scripts/netlist_ports.py $(addprefix --drop ,$(SCAN_OUTPUTS)) \
 	  $(CHECK_NETLIST) $(CHECK_DIR)/equiv/functional.v
-	EQUIV_WORK=$(CHECK_DIR)/equiv EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(RTL)" \
+	EQUIV_WORK=$(CHECK_DIR)/equiv EQUIV_TOP=$(TOP) EQUIV_SOURCES="$(EQUIV_RTL)" \
 	EQUIV_NETLIST=$(CHECK_DIR)/equiv/functional.v EQUIV_REMOVE="$(SCAN_OUTPUTS)" \
 	EQUIV_CLOCKS="$(CLOCKS)" EQUIV_HELD="$(FUNCTIONAL_HELD)" EQUIV_STAGES=$(SYNTH_STAGES) \
 	EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_THREADS=$(CHECK_THREADS) $(EQUIVALENCE_CHECK)

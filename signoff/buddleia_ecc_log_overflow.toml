@@ -17,11 +17,21 @@ gds   = "build/flow/results/asap7/buddleia_ecc/log_overflow/6_final.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/flow/results/asap7/buddleia_ecc/eco/6_final.odb"
+start  = "build/flow/results/asap7/buddleia_ecc/eco/6_final.def"
 keep   = ["placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = []
-reason = "release 1.1 layout; the ECO only adds the log's overflow logic"
+except = [
+  "_052667_", "_052668_", "_052669_", "_052670_", "_052673_", "_052737_", "_052738_", "_052739_",
+  "_052742_", "_063667_", "_063999_", "_066545_", "_079330_", "_079333_", "rebuffer34484", "remap36013",
+  "u_sub_a.u_error_log.log_overflow$_SDFFE_PP0P_", "u_sub_b.u_error_log.log_overflow$_SDFFE_PP0P_",
+]
+reason = """The start is the DEF that the flow writes beside the final database of
+release 1.1 (run r22), since the command's reader does not take the router's
+database revision. The sixteen gates are those of the two error logs that
+lose every load in the edit: the capture, valid and clock-gate enable logic
+that the new gates replace, with the hold buffer on the valid register of
+subchannel A (rebuffer34484). The two overflow registers are new sinks on
+leaves of their logs' clock-gate branches."""
 
 # ----------------------------------------------------------------------------
 # Release 1.1 targets, kept
