@@ -472,7 +472,8 @@ half 0 included) increments UNCORR_COUNT and sets UNCORRECTABLE, and a line of c
 increments ADDR_ERR_COUNT and sets ADDRESS_ERROR.
 
 The log captures the first line of class 1, 2 or 3 while its valid bit is 0, and holds it until
-LOG_STATUS is written. The fields of LOG_STATUS are listed below.
+LOG_STATUS is written. A further line of class 1, 2 or 3 that arrives while valid is 1 is not
+logged, and sets overflow instead. The fields of LOG_STATUS are listed below.
 
 ========== ================ =============================================================
 Bits       Field            Content
@@ -483,11 +484,18 @@ Bits       Field            Content
 15:8       codeword mask    bit k set when codeword k is not clean
 23:16      tag              descriptor tag
 24         merge            1 for a MERGE line
+25         overflow         1 when a line of class 1 to 3 was not logged because valid was
+                            1, cleared by any write to LOG_STATUS
 ========== ================ =============================================================
 
-Bits 24:1 and LOG_ADDRESS are read-only. A write to LOG_STATUS clears only valid, so afterwards
-LOG_STATUS still shows the fields of the last logged line with valid 0. For class 2 and 3 the
-device field is 0.
+Bits 25:1 and LOG_ADDRESS are read-only. A write to LOG_STATUS clears valid and overflow, so
+afterwards LOG_STATUS still shows the fields of the last logged line with both bits 0. For class 2
+and 3 the device field is 0.
+
+A write to LOG_STATUS returns the value from before the write (section 8.1). Firmware that reads
+the log and then clears it therefore learns of a line that arrived in between from the value
+that its clearing write returns, either as the logged line or as overflow. A line that arrives in
+the cycle of the write is logged after it (section 10). Release 1.1 reads bit 25 as 0.
 
 10 Requests that meet
 =====================
@@ -510,8 +518,9 @@ Two lines on overlapping DFI slots              The line that reserved first is 
 Register write and a counter update             The write wins for that counter only, and the increment is
 in one cycle                                    lost. The line's UNCORRECTABLE or ADDRESS_ERROR event is still
                                                 set, and no THRESHOLD event is set.
-Write to LOG_STATUS and a capture in one cycle  The write wins. The new line is not logged, and the log is
-                                                empty afterwards.
+Write to LOG_STATUS and a line of class 1 to 3  The line is logged. Afterwards valid is 1 with that line's
+in one cycle                                    fields, and overflow is 0. In release 1.1 the write won, and
+                                                the line was lost.
 W1C of an IRQ_STATUS bit and an event on it     The bit stays set.
 in one cycle
 THRESHOLD write and an increment in one cycle   The increment is compared with the old THRESHOLD.
