@@ -63,6 +63,7 @@ def clip_box(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="sign-off run folders (OUT of signoff run --out OUT)")
+    parser.add_argument("--targets", help="file of boxes that must be drawn, 'name x0 y0 x1 y1' in um a line")
     arguments = parser.parse_args()
 
     covered = None
@@ -111,6 +112,28 @@ def main():
     for row in reversed(range(rows)):
         if row % 2 == 0:
             print("  " + "".join("#" if (column, row) in covered else "." for column in range(columns)))
+    if arguments.targets:
+        windows_drawn = {(int((left + right) / 2 // WINDOW_UM), int((bottom + top) / 2 // WINDOW_UM))
+                         for left, bottom, right, top in drawn}
+        wanted = {}
+        with open(arguments.targets) as handle:
+            for line in handle:
+                fields = line.split()
+                if len(fields) != 5:
+                    fail(f"unreadable target line: {line.strip()}")
+                name = fields[0]
+                x0, y0, x1, y1 = (float(value) for value in fields[1:])
+                for column in range(int(min(x0, x1) // WINDOW_UM), int(max(x0, x1) // WINDOW_UM) + 1):
+                    for row in range(int(min(y0, y1) // WINDOW_UM), int(max(y0, y1) // WINDOW_UM) + 1):
+                        wanted.setdefault((column, row), set()).add(name)
+        if not wanted:
+            fail(f"no targets in {arguments.targets}")
+        missed = sorted(window for window in wanted if window not in windows_drawn)
+        print(f"target windows: {len(wanted)}, drawn {len(wanted) - len(missed)}, never drawn {len(missed)}")
+        for column, row in missed:
+            names = sorted(wanted[(column, row)])
+            print(f"  never drawn: window at x {column * WINDOW_UM:g} um, y {row * WINDOW_UM:g} um: "
+                  f"{', '.join(names[:4])}{' and %d more' % (len(names) - 4) if len(names) > 4 else ''}")
     if any(verdict != "pass" for verdict in verdicts):
         fail("a drc check did not pass")
 

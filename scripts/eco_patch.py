@@ -657,6 +657,23 @@ def main():
     rewires = [(inst, pin, net) for inst, pin, net in rewires if inst not in dead]
     dead_masters = {inst: base.master_of(inst) for inst in dead}
 
+    # Copied gates whose nets only fed dead cells
+    while True:
+        read = {net for _, _, net in rewires}
+        for cell in patch.new_cells:
+            read.update(net for pin, net in cell["pins"].items()
+                        if pin_direction(cells[cell["master"]][0], pin) == "input")
+        for register in new_registers:
+            read.update(net for pin, net in register["pins"].items()
+                        if net and pin_direction(cells[register["master"]][0], pin) == "input")
+        unread = [cell for cell in patch.new_cells
+                  if not any(net in read for pin, net in cell["pins"].items()
+                             if pin_direction(cells[cell["master"]][0], pin) == "output")]
+        if not unread:
+            break
+        for cell in unread:
+            patch.new_cells.remove(cell)
+
     # The edited base against the target at every endpoint
     edited = base
     for inst, pin, net in rewires:
