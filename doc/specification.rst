@@ -893,3 +893,69 @@ The 3-lane build gives 45,341, 68,012, 7 and 10. On the routed netlist of run r2
 simulation through every chain (32 chains, 16,377 flip-flops) and a four-state simulation in
 which no control output may be unknown after reset both pass. The sign-off command also runs the
 bench on the synthesized and the routed netlist from random starts.
+
+12 Release 1.2
+==============
+
+12.1 Change
+-----------
+
+Release 1.2 changes the error log of both subchannels and nothing else. LOG_STATUS bit 25
+(overflow) is set when a line of class 1, 2 or 3 reaches a log that already holds one, in a
+cycle with no write to LOG_STATUS, and that line is not logged. A write to LOG_STATUS clears it
+with valid. A line that reaches the log in the cycle of such a write is logged, where release
+1.1 lost it. The interface specification (sections 9.4 and 10) gives the register behaviour, and
+no port, latency, counter, event or interrupt changes.
+
+The change goes in as an ECO on the routed database of release 1.1, so that the parent keeps the
+1.1 abstract. The frozen RTL, testbench and layout scripts stay as they are, and ``make eco``
+still rebuilds the 1.1 database with a final DEF equal to run r22's. The RTL change, the bench's
+model of the log and the bench's new tests are patches in ``eco/``, which ``make eco-sources``
+applies, in that order, to a copy of the frozen files under ``build/log_overflow/src``. The patched
+RTL is synthesized by the frozen script, and the sign-off configuration
+``signoff/buddleia_ecc_log_overflow.toml`` names the patched copies.
+
+12.2 Netlist edit
+-----------------
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` searches for one. It simulates
+the 1.1 netlist and the patched RTL's netlist on the same 524,288 random patterns, with the
+registers, memory outputs and input ports as shared variables paired by name, and compares the
+data pins of every register, clock gate and memory. A changed register of the two logs marks its
+fan-in cone as the search area. Each net of that cone is tried as a cut point, together with
+every net of the same or the opposite function. Where one function of the patterns fixes every
+register that the cut reaches and breaks none, the cut is kept, and its net is driven by the
+cheapest net of the patched netlist that has that function. The gates behind that net are copied
+down to nets that the 1.1 netlist already carries. Gates left without loads are removed, and the
+edited netlist is simulated against the patched one at every endpoint of the block before the
+edit list is written. The search is confined to the error logs' registers. Elsewhere the
+patched netlist is taken as a reference of function only, since the synthesis, though
+deterministic, regroups logic far from a change.
+
+12.3 Layout
+-----------
+
+``make log-eco`` runs the edit on the final database of the eco variant (run r22) in the steps
+below, and writes the log_overflow variant.
+
+==== ============================================================================================
+Step Action
+==== ============================================================================================
+1    The edit list is applied by name: new gates, the new registers as scan flip-flops, moved
+     pins and removed gates.
+2    Each new register goes on the clock-tree leaf of a register of its log's clock-gate branch,
+     and into its chain between two registers of that branch, so that no hop crosses gates.
+3    The new cells start at the mean of the cells that they connect to and are legalized with
+     every start cell locked.
+4    The wires of every net whose pins changed are destroyed, and global and detailed routing
+     run incrementally. A pin with no access point (DRT-1231) destroys the wires of the net that
+     the router names, and routing runs again.
+5    The paths through every changed pin are timed on extracted wires at both corners, and the
+     free sites are filled.
+==== ============================================================================================
+
+Step 5 stops the build when a path through a changed pin misses the flow's margins (5 ps of setup,
+6 ps of hold) at either corner, because such a path needs a repair round of its own, on that path
+alone. In runs r23 and r24 these paths kept at least 30 ps of setup at SS and 23 ps of hold at FF,
+so no round was needed, and no cell was resized. The hand-off scan order inserts each new register after its neighbour, which lengthens
+chains 4 and 8 by one flip-flop each.

@@ -71,6 +71,25 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# A changed path below the flow's margins needs a repair round.
+set missed 0
+foreach corner {slow fast} {
+  foreach {delay margin} [list max $::env(SETUP_SLACK_MARGIN) min $::env(HOLD_SLACK_MARGIN)] {
+    set paths [find_timing_paths -through $pins -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      error "eco: no $delay path through the changed pins at $corner"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "eco: changed paths, %s %s slack %.2f ps, margin %s ps" $corner $delay $slack $margin]
+    if {$slack < $margin} {
+      incr missed
+    }
+  }
+}
+if {$missed} {
+  error "eco: $missed changed path groups miss the margins and need a repair round"
+}
+
 # ============================================================================
 # Fill and supplies
 # ============================================================================
