@@ -273,3 +273,34 @@ The register port's read data leaves from the register block, which now lies in 
 center, far from its pins. Both stay within their budgets at sign-off. The input capacitance
 fell for 1,237 inputs (median 1.29 to 0.69 fF), because every input buffer now stands at its
 pin, and rose by 2.1 fF at most (``scan_in[17]``).
+
+11 Changes from release 1.1
+===========================
+
+Release 1.2 (layout r24) is an ECO on the routed layout of release 1.1 (r22). It changes the error
+log of both subchannels as the interface specification gives in sections 9.4 and 10, and keeps
+the die, pins, clocks, modes and every unchanged cell where they were. A parent keeps the 1.1
+abstract: the LEF of release 1.2 equals 1.1's.
+
+For firmware, LOG_STATUS gains bit 25 (overflow), which is set when a line of class 1 to 3 finds
+the log full and is not logged, and is cleared with valid by a write to LOG_STATUS. A line that
+arrives in the cycle of that write is now logged, where release 1.1 lost it. A write to
+LOG_STATUS returns the value from before the write (interface section 8.1), so firmware that reads
+the log and then clears it learns of a line that arrived in between only from the value that the
+clearing write returns: as the logged line, or as overflow. Release 1.1 reads bit 25 as 0, so
+firmware written for 1.2 runs on 1.1 without the overflow report.
+
+For the parent, two scan chains are one flip-flop longer. The new registers stand in chain 4
+(position 24, subchannel B) and chain 8 (position 119, subchannel A), so chains 4 and 8 hold 526
+flip-flops, and the hand-off scan order gives every position. The ECO's figures beside 1.1's are
+given below.
+
+=============================== ============== ==============
+Figure                          r22 (1.1)      r24 (1.2)
+=============================== ============== ==============
+Cells added, removed            --             25, 16
+Placed cells, no taps           57,019         57,028
+Nets rerouted                   --             94
+Block power, workload           63.55 mW       63.55 mW
+Standard-cell power             20.61 mW       20.61 mW
+=============================== ============== ==============

@@ -959,3 +959,36 @@ Step 5 stops the build when a path through a changed pin misses the flow's margi
 alone. In runs r23 and r24 these paths kept at least 30 ps of setup at SS and 23 ps of hold at FF,
 so no round was needed, and no cell was resized. The hand-off scan order inserts each new register after its neighbour, which lengthens
 chains 4 and 8 by one flip-flop each.
+
+12.4 Verification
+-----------------
+
+The bench patch replaces the bench's model of each log by the set of states that the allowed
+orders of lines and register accesses give, since the bench sees only the ports and section 8.1
+of the interface specification does not fix the core cycle in which a write lands. Every read of
+LOG_STATUS and LOG_ADDRESS, and the value that each write to LOG_STATUS returns, must match one
+state of the set, which the match then narrows. The new run ``log`` holds the directed tests
+below, and every run of section 11 passes on the patched RTL.
+
+============== ==================================================================================
+Test           What it checks
+============== ==================================================================================
+race           one line of class 1 to 3 for each write to LOG_STATUS on each subchannel, its
+               arrival stepped over every core cycle from the write's request to its acknowledge,
+               half of the writes finding a line held; each line must show in the value that the
+               write returns (as the logged line or as overflow) or in LOG_STATUS after it
+overflow       a second line of each class while valid is 1 sets overflow, and a write clears it
+               with valid
+resets         each reset alone in mid-traffic, with a log access in the first cycle after it
+============== ==================================================================================
+
+The race test prints ``FIGURE log_race_lines N``, the number of lines that arrived between a
+write's request and its acknowledge (262 over 264 writes). On the RTL of release 1.1 it fails at
+the first line that meets a write (``line of tag 24 lost``), and it fails on each of seven bugs
+planted in the patched log (overflow never set, never cleared, kept by a capture that meets a
+write, set by clean lines, without reset, and the write winning always or only over a held
+line). On the patched copy the sign-off command's function group passes: bench, coverage (99.68%
+of lines and 95.94% of branches), mutants (30 of 30, and 20 of 20 in the control logic; one lands
+in the new capture condition, and only the log run catches it), and the bench on the
+synthesized and on the ECO's routed netlist from random starts. The scan shift through every
+chain (16,379 flip-flops) and the four-state reset check pass on the ECO's netlist.

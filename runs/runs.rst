@@ -33,6 +33,11 @@ and electrical rules always, and placement, power and clocks where their
 records say so. Their hold column gives "met" where the slack check passed
 without printing the figure.
 
+Runs r23 and r24 are the error log ECO of release 1.2 (``make log-eco``) on
+the final database of r22, each judged by a whole run of the sign-off
+command on the ECO's own configuration. Their overflow column is empty,
+because the ECO places and routes only its own cells and nets.
+
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
 over the slow and fast corners from r06. The overflow column gives the
@@ -68,6 +73,8 @@ r19_leaf_span                part        +34.3   0       +2.6   0.0969 (5,594)  
 r20_memory_clock_buffers     part        +41.6   0       +2.7   -- (5,535)      0 / --   10,473    61,281
 r21_late_port_buffers        ECO, GDS    --      --      --     --              --       --        62,077
 r22_queue_region_pins        sign-off    +44.9   0       +4.2   0.0959 (32)     0 / 0    10,328    60,693
+r23_log_eco_first            sign-off    +44.8   0       +4.2   --              0 / 0    10,330    60,703
+r24_log_eco                  sign-off    --      --      --     --              --       --        60,702
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis
