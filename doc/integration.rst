@@ -14,7 +14,8 @@ one DDR5 channel, its six SRAM macros and its scan chains, and runs at 1.0625 GH
 ``clk_core``. The ports, handshakes, latencies and registers are specified in the Buddleia-ECC
 interface specification, and the design in the Buddleia-ECC specification. This datasheet
 describes release 1.1, whose figures come from layout run r22 and its sign-off run unless a row
-names another source. Section 10 gives what changed from release 1.0.
+names another source, and release 1.2, an ECO on that layout (run r24). Section 10 gives what
+changed from release 1.0, and section 11 what changed in release 1.2.
 
 ======================= ==============================================
 Item                    Value
@@ -301,6 +302,21 @@ Figure                          r22 (1.1)      r24 (1.2)
 Cells added, removed            --             25, 16
 Placed cells, no taps           57,019         57,028
 Nets rerouted                   --             94
+Setup, func, SS                 +44.9 ps       +44.8 ps
+Hold, func and shift, FF        +4.2 ps        +4.2 ps
 Block power, workload           63.55 mW       63.55 mW
 Standard-cell power             20.61 mW       20.61 mW
+Static drop, VDD, VSS           2.00%, 2.66%   2.00%, 2.66%
+Mean clk_core arrival, SS       276.0 ps       276.0 ps
 =============================== ============== ==============
+
+``make views-compare LAYOUT=log_overflow`` holds the views of release 1.2 to 1.1's, which ``make
+handoff`` builds from commit 59d762d. The LEF equals 1.1's byte for byte, both timing models have
+1.1's pins and buses, and the insertion delays at the clock pins moved by at most 0.06 ps. No
+port figure moved by more than 1% of the period (9.41 ps). The largest change is 1.04 ps of
+setup at ``scan_in[3]`` at SS, and the largest clock-to-output change is 0.65 ps
+(``sch_b_free_valid``), so a parent that timed 1.1 needs no new budget.
+
+Release 1.2 is not signed off, because the sign-off command's equivalence leaves 12 encoder
+registers undecided against the patched RTL's synthesis, while every other check passes and the
+project's own equivalence proves the ECO netlist. Release 1.1 stays the signed-off release.

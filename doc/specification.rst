@@ -988,7 +988,7 @@ the first line that meets a write (``line of tag 24 lost``), and it fails on eac
 planted in the patched log (overflow never set, never cleared, kept by a capture that meets a
 write, set by clean lines, without reset, and the write winning always or only over a held
 line). On the patched copy the sign-off command's function group passes: bench, coverage (99.68%
-of lines and 95.94% of branches), mutants (30 of 30, and 20 of 20 in the control logic; one lands
+of lines and 95.93% of branches), mutants (30 of 30, and 20 of 20 in the control logic; one lands
 in the new capture condition, and only the log run catches it), and the bench on the
 synthesized and on the ECO's routed netlist from random starts. The scan shift through every
 chain (16,379 flip-flops) and the four-state reset check pass on the ECO's netlist.

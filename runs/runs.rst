@@ -25,7 +25,11 @@ wrote it with ``--record`` on run r22 (``make signoff SIGNOFF_ARGS=--record``
 from a clean checkout of commit b4c66c1), and its record check compares each
 later run with it. Runs r12 and r13 had written the figures before. Release
 1.0 (``release_1_0.rst``) is a clean rebuild of r13 at commit e2c12a1, and
-release 1.1 (``release_1_1.rst``) that of r22.
+release 1.1 (``release_1_1.rst``) that of r22. The rows of the error log
+ECO's configuration (``buddleia_ecc-log_overflow``) were written with
+``--record`` on run r24 from a clean checkout of commit f2092a3, which
+release 1.2 (``release_1_2.rst``) is; the same run wrote release 1.1's rows
+again unchanged.
 
 Runs r14 to r21 were built with ``make eco`` and judged by the sign-off
 command with ``--only`` on the checks that the run was about (part): slack
@@ -74,7 +78,7 @@ r20_memory_clock_buffers     part        +41.6   0       +2.7   -- (5,535)      
 r21_late_port_buffers        ECO, GDS    --      --      --     --              --       --        62,077
 r22_queue_region_pins        sign-off    +44.9   0       +4.2   0.0959 (32)     0 / 0    10,328    60,693
 r23_log_eco_first            sign-off    +44.8   0       +4.2   --              0 / 0    10,330    60,703
-r24_log_eco                  sign-off    --      --      --     --              --       --        60,702
+r24_log_eco                  sign-off    +44.8   0       +4.2   --              0 / 0    10,330    60,702
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis

@@ -18,3 +18,23 @@ buddleia_ecc,setup_slack_ns,0.044862
 buddleia_ecc,synth_cells,47241
 buddleia_ecc,timed_endpoints,71110
 buddleia_ecc,wire_length_um,740849
+buddleia_ecc-log_overflow,bench_log_race_lines,262
+buddleia_ecc-log_overflow,bench_merge_latency_cycles,10
+buddleia_ecc-log_overflow,bench_read_latency_cycles,6
+buddleia_ecc-log_overflow,bench_read_mbps,68012
+buddleia_ecc-log_overflow,bench_write_mbps,68012
+buddleia_ecc-log_overflow,cell_area_um2,10329.7
+buddleia_ecc-log_overflow,cell_power_mw,20.6084
+buddleia_ecc-log_overflow,core_area_um2,33537.6
+buddleia_ecc-log_overflow,die_area_um2,35152.8
+buddleia_ecc-log_overflow,excepted_endpoints,3544
+buddleia_ecc-log_overflow,exceptions,16
+buddleia_ecc-log_overflow,hold_slack_ns,0.004162
+buddleia_ecc-log_overflow,max_delays_ns,0.941
+buddleia_ecc-log_overflow,memory_power_mw,42.942
+buddleia_ecc-log_overflow,period_ns,0.941
+buddleia_ecc-log_overflow,power_mw,63.5504
+buddleia_ecc-log_overflow,setup_slack_ns,0.044806
+buddleia_ecc-log_overflow,synth_cells,47322
+buddleia_ecc-log_overflow,timed_endpoints,71118
+buddleia_ecc-log_overflow,wire_length_um,741700
