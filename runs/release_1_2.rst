@@ -1,0 +1,170 @@
+.. ============================================================================
+.. release_1_2.rst   release 1.2 run on layout r24
+.. ============================================================================
+
+=========================================
+Release 1.2: layout r24, commit 2ec7d93
+=========================================
+
+1 Run
+=====
+
+Release 1.2 is commit 2ec7d93. Its layout is run r24, the error log ECO on
+the final database of release 1.1 (run r22), built from the flow files of
+commit f2092a3 with the patches in ``eco/``. The commits from f2092a3 to
+2ec7d93 add records, documents and the figures that the recorded run wrote
+(``runs/signoff.csv``), and leave every file that builds or judges the
+layouts unchanged. In a clean checkout of f2092a3 with an empty build
+folder, on 8 threads:
+
+1. ``make signoff SIGNOFF_ARGS=--record`` rebuilt release 1.1's layout with
+   a final DEF equal to r22's (SHA-256 42b5c2c31f274f50) and built the ECO,
+   whose final DEF equals the working tree's r24 (c2e8689770168d78). The
+   sign-off command ended with ``SIGNOFF PASS`` on release 1.1's layout (28
+   passed) and with ``SIGNOFF OPEN`` on the ECO (28 passed, equivalence
+   open on its pending row), and wrote ``runs/signoff.csv``, committed
+   unchanged. The own checks passed on both layouts, the ECO's equivalence
+   against the patched RTL included, and so did both views checks. The
+   target exited 0 after 95 min.
+2. ``signoff run signoff/buddleia_ecc_log_overflow.toml --release -j 8`` on
+   the ECO ended with ``SIGNOFF FAIL`` in 33 min (29 passed, failed:
+   equiv), since a release admits no open item, and its record check held
+   the figures to the recorded run (22 of 22).
+3. ``make views-compare LAYOUT=log_overflow`` held the ECO's views to
+   release 1.1's, which ``make handoff`` built in a checkout of commit
+   59d762d (section 3).
+
+2 Results
+=========
+
+The recorded run of the ECO ended as below.
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 292 s
+   OPEN  equiv        5 of 6 items passed, 897 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF OPEN buddleia_ecc-log_overflow (not signed off): 28 passed; open: equiv;
+     not applicable: antenna, rebuilt, levels, faults, record
+
+The goals hold release 1.1's two targets, ``cell_power_mw`` 20.608 (at most
+27.4) and ``placed_cells`` 57,028 (at most 58,300), and the ECO's bounds,
+``cells_added`` 25 (100), ``cells_removed`` 16 (40) and ``nets_rerouted``
+94 (400). The frozen table found no change beyond its except list: no start
+cell moved, and pins, pin order, outline, ports, the clock tree and M8, V8
+and M9 are those of r22. The figures beside r22's:
+
+=============================  =====================  =====================
+Figure                         r22 (1.1)              r24 (1.2)
+=============================  =====================  =====================
+WNS, SS, TT, FF                +44.9, --, -- ps       +44.8, +168.0, +227.9 ps
+Hold, SS, TT, FF               --, --, +4.2 ps        +29.6, +16.4, +4.2 ps
+Drop, VDD, VSS                 2.00%, 2.66%           2.00%, 2.66%
+Power, workload                63.55 mW               63.55 mW
+Cell power                     20.61 mW               20.61 mW
+Memory power                   42.94 mW               42.94 mW
+Routed wire                    740,849 um             741,700 um
+DRC, router and deck           0 / 0                  0 / 0
+Synthesized cells              47,241                 47,322
+=============================  =====================  =====================
+
+The equivalence check left encoder parity bits 66, 67, 74 and 75 of lanes 1
+to 3 in both subchannels undecided against the patched RTL's netlist (run
+r23 gives the cause). The project's equivalence proved the ECO netlist
+equal to the patched RTL, and the sign-off rtl check, gate simulation of
+every bench run on the routed netlist, and the scan shift and reset checks
+passed on it.
+
+3 Views
+=======
+
+``make handoff LAYOUT=log_overflow`` wrote the views below into
+``build/handoff_log_overflow/``, and ``make views-check LAYOUT=log_overflow``
+ended with ``check_views: 0 failed``. The views are not kept in the
+repository. The first 16 hex digits of each file's SHA-256 are given.
+
+=================================  ===========  ================
+View                               Bytes        SHA-256, start
+=================================  ===========  ================
+``buddleia_ecc.gds``               100,356,962  e139e99afca2028e
+``buddleia_ecc.lef``               436,759      59f3d69653515548
+``buddleia_ecc_slow.lib``          6,978,721    728818195d04d292
+``buddleia_ecc_fast.lib``          7,074,809    e4cfc8a9f4be8335
+``buddleia_ecc.v``                 8,263,226    597cbf3a6100c6c1
+``buddleia_ecc_slow.spef``         125,179,816  f1d105dae334dac9
+``buddleia_ecc_fast.spef``         125,179,816  f1d105dae334dac9
+``buddleia_ecc_func.sdc``          1,257,323    7a1a0cf5f09fb7d1
+``buddleia_ecc_shift.sdc``         1,260,549    d1c960cd4d64b932
+``buddleia_ecc_scan_chains.txt``   937,212      407456fb7de892fd
+=================================  ===========  ================
+
+The LEF equals release 1.1's byte for byte, as do the two constraint
+files. The GDS and SPEF carry the date of their writing, so they differ
+from a second build in their headers.
+
+``make views-compare LAYOUT=log_overflow VIEWS_BASE=build/views_1_1``, with
+release 1.1's views that ``make handoff`` wrote in a clean checkout of
+59d762d, passed (``compare_views: 0 failed``). Its summary at SS:
+
+.. code-block:: text
+
+   PASS  LEF size and pins: 0 differences
+   PASS  slow pins: 2678 pins and 37 buses in the base, 0 differences
+   LIST  slow figures worse than the base beyond the limit: 0
+   Corner  Figure                 Ports  Worse  Better  Listed  Largest change
+   slow    setup                  1412   43     703     0       +1.04 ps scan_in[3] fall
+   slow    hold                   1410   721    45      0       -1.14 ps scan_in[3] fall
+   slow    clock-to-output        1260   655    6       0       +0.65 ps sch_b_free_valid fall
+   slow    minimum period         2      2      0       0       +0.06 ps clk_core rise
+
+No arc moved by more than 1% of its clock's period (9.41 ps for clk_core),
+at either corner, and no arc is listed. The insertion delays at the clock
+pins moved by 0.01 ps at most, and the minimum period of clk_core by
+0.06 ps. These small changes were not traced to their nets.
+
+4 DRC beyond one draw
+=====================
+
+The drc check ran with seeds 1 to 8 on the ECO's layout, each in a run of
+its own (``signoff run signoff/buddleia_ecc_log_overflow.toml --only drc
+--seed N --out build/drc_eco/seedN -j 3``), beside the recorded run's own
+draw. All nine passed. ``scripts/compare_wires.py --boxes`` wrote the boxes
+of the ECO's new cells and of every rerouted wire segment, and
+``scripts/drc_windows.py --targets`` counted the windows of 10 um that hold
+them:
+
+.. code-block:: text
+
+   windows drawn: 257 distinct of the die's 374 of 10 um
+   target windows: 76, drawn 50, never drawn 26
+
+The nine draws reach the same 257 windows as release 1.1's nine. The 26
+ECO windows never drawn lie in the south band from x = 50 to 180 um and y =
+20 to 70 um, where the new cells stand, and two at the west edge (x = 0
+and 10 um, y = 30 um). Five new cells stand in them (``eco12_5``,
+``eco12_8``, ``eco12_16``, ``eco12_20``, ``eco12_21``); the others hold
+rerouted wires. The eight seeds ran, so these windows are left unchecked
+by the deck.
+
+==========  ===========================================================
+x, um       y of the windows never drawn, um
+==========  ===========================================================
+0, 10       30
+50          40
+70          30, 40, 50, 60
+80, 90      30, 40
+100         30, 40
+110         30
+120, 130    30, 40
+130         60
+140         20, 40
+150         30, 40, 50, 60
+170         40
+==========  ===========================================================
+
+5 Not checked
+=============
+
+As in release 1.1: LVS traced metal and vias to the cells' pins without
+device extraction, and power and drop rest on the memories' typical-only
+views. Toggle coverage was not measured on the patched RTL.
