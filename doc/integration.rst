@@ -15,7 +15,7 @@ one DDR5 channel, its six SRAM macros and its scan chains, and runs at 1.0625 GH
 interface specification, and the design in the Buddleia-ECC specification. This datasheet
 describes release 1.1, whose figures come from layout run r22 and its sign-off run unless a row
 names another source, and release 1.2, an ECO on that layout (run r24). Section 10 gives what
-changed from release 1.0, and section 11 what changed in release 1.2.
+changed from release 1.0 to 1.1, and from 1.1 to 1.2.
 
 ======================= ==============================================
 Item                    Value
@@ -227,8 +227,11 @@ memories have typical-only views, so their timing carries twice the standard der
 and drop are estimates. No mixed-corner or on-chip-variation analysis beyond the flat derates of
 the constraints was run.
 
-10 Changes from release 1.0
+10 Changes between releases
 ===========================
+
+10.1 Release 1.1
+----------------
 
 Release 1.1 (layout r22) has the die, pins, clocks, modes and function of release 1.0 (layout
 r13). It gates the read pipeline, which lowers the cell power from 30.5 to 20.6 mW, and places
@@ -275,8 +278,8 @@ center, far from its pins. Both stay within their budgets at sign-off. The input
 fell for 1,237 inputs (median 1.29 to 0.69 fF), because every input buffer now stands at its
 pin, and rose by 2.1 fF at most (``scan_in[17]``).
 
-11 Changes from release 1.1
-===========================
+10.2 Release 1.2
+----------------
 
 Release 1.2 (layout r24) is an ECO on the routed layout of release 1.1 (r22). It changes the error
 log of both subchannels as the interface specification gives in sections 9.4 and 10, and keeps

@@ -51,8 +51,9 @@ subchannel B's after ``log_class[0]`` in chain 4.
 3 Wires
 =======
 
-The edit changed the pins of 78 nets, among them the two clock leaves and
-the scan enable net of the new registers, and their wires were destroyed.
+The edit changed the pins of 78 nets, 26 of them new. The wires of the 52
+others were destroyed, the same nets as in r24, which lists them, among
+them the two clock leaves and the scan enable net of the new registers.
 Global routing ran incrementally, and detailed routing took 3 seconds, with
 26 violations after the first pass and none after the fourth. Against the
 r22 DEF (``scripts/compare_wires.py``), 26 nets are new, 52 have other pins

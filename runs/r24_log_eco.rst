@@ -45,12 +45,22 @@ of that neighbour, so chains 4 and 8 hold 526 flip-flops.
 3 Wires
 =======
 
-The edit changed the pins of 77 nets (25 of them new), and the wires of
-the 52 others were destroyed. Detailed
-routing ended with no violation after four passes, and stopped on no pin
-without access. Against the r22 DEF (``scripts/compare_wires.py``), 25
-nets are new, 52 have other pins and were rerouted, and the router moved 17
-more besides them:
+The edit changed the pins of 77 nets, 25 of them new. The wires of the 52
+others were destroyed: ``_010775_``, ``_010862_``, ``_011132_``,
+``_011197_``, ``_011198_``, ``_011249_``, ``_011250_``, ``_016279_``,
+``_016281_``, ``_016283_``, ``_016288_``, ``_020109_``, ``_020212_``,
+``_020216_``, ``_020221_``, ``_020243_``, ``_020319_``, ``_020320_``,
+``_020321_``, ``_020322_``, ``_020323_``, ``_020324_``, ``_020325_``,
+``_020326_``, ``_020327_``, ``_020329_``, ``_020347_``, ``_020393_``,
+``_020394_``, ``_020395_``, ``_020396_``, ``_020398_``, ``_031432_``,
+``_031608_``, ``_031940_``, ``_034486_``, ``_048700_``, ``_048703_``,
+``clknet_leaf_0__017698_``, ``clknet_leaf_3__017711_``, ``net32511``,
+``net32517``, ``net32601``, ``net32602``, ``net32614``, ``net34249``,
+``net34274``, ``net34420``, ``net34627``, ``net34806``, ``net34961`` and
+``net35897``. Detailed routing ended with no violation after four passes,
+and stopped on no pin without access. Against the r22 DEF
+(``scripts/compare_wires.py``), 25 nets are new, 52 have other pins and
+were rerouted, and the router moved 17 more besides them:
 
 .. code-block:: text
 
