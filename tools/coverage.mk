@@ -5,18 +5,22 @@
 # Poppy's verilate front end builds no coverage counters (PVCOVER, the
 # coverage file is written without points), so the bench is built by
 # Verilator itself, the simulator that the sign-off bench runs also use.
-TOGGLE_DIR    := $(ROOT)/build/toggle
+# TOGGLE_DESIGN names the design file whose RTL and bench are measured, and
+# TOGGLE_DIR the folder of the build and the runs (the ECO's patched copy:
+# make toggle-coverage-eco).
+TOGGLE_DESIGN ?= $(ROOT)/design.json
+TOGGLE_DIR    ?= $(ROOT)/build/toggle
 TOGGLE_BENCH  := $(TOGGLE_DIR)/obj/bench
 TOGGLE_TOP    := buddleia_ecc_tb
 TOGGLE_SCOPE  := $(TOGGLE_TOP).dut
 TOGGLE_JOBS   := 4
 TOGGLE_CELLS  := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 TOGGLE_MACROS := macros/fakeram7_64x256.sv macros/fakeregfile_64x64.sv
-TOGGLE_FILES  := $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print(' '.join(d['files'] + d['bench']['files']))")
-TOGGLE_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(ROOT)/design.json'))['clocks'][0]['period_ns'])")
+TOGGLE_FILES  := $(shell python3 -c "import json; d = json.load(open('$(TOGGLE_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
+TOGGLE_PERIOD := $(shell python3 -c "import json; print(json.load(open('$(TOGGLE_DESIGN)'))['clocks'][0]['period_ns'])")
 
 # Run name and plusargs of each bench run, one run a line
-TOGGLE_RUNS = python3 -c "import json; runs = json.load(open('$(ROOT)/design.json'))['bench']['plusargs']; \
+TOGGLE_RUNS = python3 -c "import json; runs = json.load(open('$(TOGGLE_DESIGN)'))['bench']['plusargs']; \
                 print('\n'.join(','.join(word.lstrip('+') for word in run.split()) + ' ' + run for run in runs))"
 
 # ============================================================================
@@ -31,11 +35,11 @@ TOGGLE_OPTIONS := --timing --timescale 1ns/1ps --x-initial unique --x-assign uni
                   --coverage-toggle --coverage-max-width 65536 \
                   --output-groups 4 --output-split-cfuncs 1000
 
-$(TOGGLE_BENCH): $(addprefix $(ROOT)/,$(TOGGLE_FILES) $(TOGGLE_MACROS)) $(ROOT)/tools/coverage.mk
+$(TOGGLE_BENCH): $(addprefix $(ROOT)/,$(TOGGLE_FILES) $(TOGGLE_MACROS)) $(TOGGLE_DESIGN) $(ROOT)/tools/coverage.mk
 	@mkdir -p $(TOGGLE_DIR)
 	cd $(ROOT) && verilator $(TOGGLE_OPTIONS) --cc --main --exe --build -j $(TOGGLE_JOBS) \
 	  --Mdir $(TOGGLE_DIR)/obj --prefix Vbench -o bench --top-module $(TOGGLE_TOP) \
-	  -Itb -Irtl -I. $(addprefix -v ,$(TOGGLE_CELLS)) $(TOGGLE_MACROS) $(TOGGLE_FILES) \
+	  $(addprefix -I,$(sort $(dir $(TOGGLE_FILES)))) -I. $(addprefix -v ,$(TOGGLE_CELLS)) $(TOGGLE_MACROS) $(TOGGLE_FILES) \
 	  > $(TOGGLE_DIR)/build.log 2>&1 || { grep -m 20 '^%Error' $(TOGGLE_DIR)/build.log; tail -5 $(TOGGLE_DIR)/build.log; exit 1; }
 
 # ============================================================================
@@ -62,5 +66,5 @@ toggle-coverage: $(TOGGLE_BENCH)
 	@ls $(TOGGLE_DIR)/runs/*.dat > /dev/null 2>&1 || { echo "toggle-coverage: no coverage data"; exit 1; }
 	verilator_coverage --write $(TOGGLE_DIR)/merged.dat $(TOGGLE_DIR)/runs/*.dat
 	python3 $(ROOT)/scripts/toggle_summary.py --data $(TOGGLE_DIR)/merged.dat --root $(ROOT) \
-	  --design $(ROOT)/design.json --scope $(TOGGLE_SCOPE) \
+	  --design $(TOGGLE_DESIGN) --scope $(TOGGLE_SCOPE) \
 	  --out $(TOGGLE_DIR)/toggle.txt --untoggled $(TOGGLE_DIR)/untoggled.txt
