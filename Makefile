@@ -496,6 +496,12 @@ test-function:
 test-function-eco: eco-sources
 	cd $(ROOT) && signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$(ECO_VARIANT)
 
+# Toggle coverage of the patched RTL over the patched bench's runs
+.PHONY: toggle-coverage-eco
+toggle-coverage-eco: eco-sources
+	$(MAKE) --no-print-directory toggle-coverage TOGGLE_DESIGN=$(ROOT)/eco/design.json \
+	  TOGGLE_DIR=$(ROOT)/build/toggle_$(ECO_VARIANT)
+
 test-early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
 
