@@ -1,0 +1,64 @@
+.. ============================================================================
+.. r24_equiv_attempts.rst   attempts at the equivalence item of layout r24
+.. ============================================================================
+
+==============================================
+r24: attempts at the sign-off equivalence item
+==============================================
+
+1 Item
+======
+
+On the ECO's layout r24 (release 1.2), the sign-off command's equivalence
+check compares the routed netlist with the patched RTL's netlist, which the
+frozen synthesis script builds (``make eco-synth``). It leaves 12 of 16,383
+registers undecided: encoder parity bits 66, 67, 74 and 75 of lanes 1 to 3
+in both subchannels. The check stops at a fixed limit of 50,000 conflicts,
+and an undecided point fails it. The item stands in ``signoff/pending`` as a
+limit of the command. The project's equivalence (``make log-eco-checks``)
+proves the whole ECO netlist equal to the patched RTL, these registers
+included.
+
+The ECO keeps release 1.1's encoder, which computes each of these bits as a
+tree of XOR and full-adder cells in which three data registers are read
+twice and cancel. The patched RTL's synthesis, deterministic but global,
+builds 139 of the 640 encoder registers with other cones, although the
+change is confined to the error logs, and its trees for these 12 bits lack
+the three registers, so no internal point of the two trees matches (run
+r23).
+
+2 Attempts
+==========
+
+Each attempt ran the equivalence check alone (``signoff run
+signoff/buddleia_ecc_log_overflow.toml --only equiv --out DIR``) on layout
+r24 with the command's version 1.6d, unless the table says otherwise.
+
+==  ==============================================================  ======  ==================
+#   Attempt                                                         Time    Result
+==  ==============================================================  ======  ==================
+1   As configured, in the recorded run of release 1.2               897 s   12 undecided
+2   ``patience = 10``, which multiplies every time-out              --      12 undecided
+3   Two other formulations of the RTL patch, each synthesized and   --      the same spread of
+    compared with the 1.1 netlist; the encoder cones moved alike            encoder cones
+4   As configured, again, on commit 656bfae (a later session)       411 s   12 undecided
+5   A synthesis of the patched RTL told to build every operator     464 s   12 undecided
+    as release 1.1's synthesis did (46 of 46 so built), as
+    ``files.synth`` of a scratch copy of the configuration
+==  ==============================================================  ======  ==================
+
+Attempt 5 first ran the frozen synthesis script on release 1.1's RTL with
+the record of its operators written beside the netlist, which came out
+byte for byte equal to release 1.1's netlist, and then built the patched
+RTL from that record. ``tools/README.rst`` names the options. All 46
+operators of the record were built as recorded, and the same 12 registers
+stayed undecided, so the parity trees did not come out as release 1.1's.
+The build does not use the record, and the configuration still names the
+frozen script's netlist.
+
+The remaining routes change what is judged: a synthesis of the patched RTL
+by other settings than the frozen script's, or an ECO that also rebuilds
+the 12 encoder cones as the new synthesis has them, which would add cells
+and wires far from the change. Neither was taken. The item stays open in
+``signoff/pending`` with its reason starting ``tool:``, release 1.2 is not
+signed off, and release 1.1 stays the signed-off release.
