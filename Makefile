@@ -244,10 +244,10 @@ $(LOG_ECO_EDIT): $(STAMPS)/log_eco_edit_list.sha
 	  --edit $@ > $(ECO_DIR)/eco_patch.log 2>&1 || { tail -20 $(ECO_DIR)/eco_patch.log; rm -f $@; exit 1; }
 	grep -v '^  changed' $(ECO_DIR)/eco_patch.log
 
-# Edit, scan stitch, placement and global route of the changed nets, on the
-# eco variant's final database
+# Edit, scan stitch, placement, global route of the changed nets, and repair
+# of the changed paths on estimates, on the eco variant's final database
 $(STAMPS)/log_eco_edit.sha: $(LOG_ECO_EDIT) FORCE
-	$(call stamp,$(LOG_ECO_EDIT) $(STAMPS)/eco.sha $(ROOT)/flow/log_eco_edit.tcl $(ROOT)/flow/global_route.tcl,)
+	$(call stamp,$(LOG_ECO_EDIT) $(STAMPS)/eco.sha $(ROOT)/flow/log_eco_edit.tcl $(ROOT)/flow/log_eco_repair.tcl $(ROOT)/scripts/spef_drop_nets.py $(ROOT)/flow/global_route.tcl,)
 
 $(LOG_ECO_RESULTS)/6_eco_edit.odb: $(STAMPS)/log_eco_edit.sha
 	@mkdir -p $(LOG_ECO_RESULTS) $(LOG_ECO_LOGS)
@@ -255,9 +255,10 @@ $(LOG_ECO_RESULTS)/6_eco_edit.odb: $(STAMPS)/log_eco_edit.sha
 	  $(ORFS) FLOW_VARIANT=eco LOG_DIR=$(LOG_ECO_LOGS) REPORTS_DIR=$(LOG_ECO_REPORTS) \
 	  run RUN_SCRIPT=$(ROOT)/flow/log_eco_edit.tcl RUN_LOG_NAME_STEM=8_1_eco_edit
 
-# Detailed route, timing of the changed paths, fill, final report and GDS
+# Detailed route, timing and repair rounds of the changed paths, fill, final
+# report and GDS
 $(STAMPS)/log_eco_route.sha: $(LOG_ECO_RESULTS)/6_eco_edit.odb FORCE
-	$(call stamp,$(STAMPS)/log_eco_edit.sha $(ROOT)/flow/log_eco_route.tcl,)
+	$(call stamp,$(STAMPS)/log_eco_edit.sha $(ROOT)/flow/log_eco_route.tcl $(ROOT)/flow/log_eco_repair.tcl,)
 
 $(LOG_ECO_RESULTS)/6_final.odb: $(STAMPS)/log_eco_route.sha
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/log_eco_route.tcl RUN_LOG_NAME_STEM=8_2_eco_route
@@ -266,6 +267,54 @@ $(LOG_ECO_RESULTS)/6_final.odb: $(STAMPS)/log_eco_route.sha
 .PHONY: log-eco log-eco-edit
 log-eco-edit: $(LOG_ECO_RESULTS)/6_eco_edit.odb
 log-eco: $(LOG_ECO_RESULTS)/6_final.odb
+
+# The repair rounds of the ECO, on margins raised above what its changed
+# paths have. In the variant log_overflow_repair the edit and route steps
+# must meet 35 ps of setup and 30 ps of hold; in log_overflow_route the edit
+# step runs on the flow's margins and the route step on the raised ones, so
+# that its own rounds act; and at the edit step of log_overflow_stop, 60 ps
+# of setup, which three rounds can't reach, must stop the ECO with its
+# error. None of them is a release layout; each step's log stays in its
+# variant's log folder.
+LOG_ECO_TEST_RUN = results=$(BUILD)/results/asap7/$(TOP)/$$variant; \
+  logs=$(BUILD)/logs/asap7/$(TOP)/$$variant; \
+  rm -rf $$results $$logs; mkdir -p $$results $$logs; \
+  LOG_ECO_RESULTS=$$results LOG_ECO_EDIT=$(LOG_ECO_EDIT) LOG_ECO_SCAN_BASE=$(REPORTS)/scan_chains.txt \
+    $(ORFS) FLOW_VARIANT=eco LOG_DIR=$$logs REPORTS_DIR=$(BUILD)/reports/asap7/$(TOP)/$$variant $$edit_margins \
+    run RUN_SCRIPT=$(ROOT)/flow/log_eco_edit.tcl RUN_LOG_NAME_STEM=8_1_eco_edit > $$logs/make_edit.log 2>&1
+LOG_ECO_TEST_ROUTE = $(LOG_ECO_TEST_RUN) || { tail -20 $$logs/make_edit.log; echo "log-eco-repair-test: edit step failed"; exit 1; }; \
+  $(ORFS) FLOW_VARIANT=$$variant $$route_margins run RUN_SCRIPT=$(ROOT)/flow/log_eco_route.tcl \
+    RUN_LOG_NAME_STEM=8_2_eco_route > $$logs/make_route.log 2>&1 || \
+    { tail -20 $$logs/make_route.log; echo "log-eco-repair-test: route step failed"; exit 1; }; \
+  grep -h '^eco: \(miss\|setup at\|hold at\|round\|placement\|extracted\)' $$logs/8_1_eco_edit.log $$logs/8_2_eco_route.log
+
+.PHONY: log-eco-repair-test
+log-eco-repair-test: $(LOG_ECO_EDIT) $(ECO_RESULTS)/6_final.odb
+	@variant=$(ECO_VARIANT)_repair; edit_margins="SETUP_SLACK_MARGIN=35 HOLD_SLACK_MARGIN=30"; \
+	route_margins=$$edit_margins; $(LOG_ECO_TEST_ROUTE); \
+	$(ORFS) FLOW_VARIANT=$$variant do-6_report do-gds > $$logs/make_final.log 2>&1 || \
+	  { tail -20 $$logs/make_final.log; echo "log-eco-repair-test: final report or GDS failed"; exit 1; }; \
+	echo "log-eco-repair-test: 35 ps of setup and 30 ps of hold met at both steps"
+	@variant=$(ECO_VARIANT)_route; edit_margins=""; route_margins="SETUP_SLACK_MARGIN=35 HOLD_SLACK_MARGIN=30"; \
+	$(LOG_ECO_TEST_ROUTE); \
+	grep -q '^eco: round 1,' $$logs/8_2_eco_route.log || { echo "log-eco-repair-test: the route step ran no round"; exit 1; }; \
+	echo "log-eco-repair-test: 35 ps of setup and 30 ps of hold met by the route step's rounds"
+	@variant=$(ECO_VARIANT)_stop; edit_margins="SETUP_SLACK_MARGIN=60"; \
+	if $(LOG_ECO_TEST_RUN); then echo "log-eco-repair-test: 60 ps of setup did not stop the ECO"; exit 1; fi; \
+	grep -h '^eco: \(placement\|.*after three repair rounds\)' $$logs/8_1_eco_edit.log; \
+	grep -q 'after three repair rounds' $$logs/8_1_eco_edit.log || \
+	  { echo "log-eco-repair-test: the ECO stopped, but not on its rounds"; exit 1; }; \
+	echo "log-eco-repair-test: 60 ps of setup stopped the ECO after three rounds"
+
+# The sign-off command's layout checks on the layout of log_overflow_repair,
+# whose resized start cells and hold cells the frozen check must allow
+.PHONY: log-eco-repair-signoff
+log-eco-repair-signoff:
+	@test -f $(BUILD)/results/asap7/$(TOP)/$(ECO_VARIANT)_repair/6_final.def || \
+	  { echo "log-eco-repair-signoff: run make log-eco-repair-test first"; exit 1; }
+	cd $(ROOT) && signoff run $(ECO_CONFIG) -D layout=$(ECO_VARIANT)_repair \
+	  --only frozen,placement,routing,drc,lvs,electrical,slack -j $(THREADS) \
+	  --out build/signoff/$(ECO_VARIANT)_repair
 
 # ============================================================================
 # Hand-off views

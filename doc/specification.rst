@@ -936,7 +936,8 @@ deterministic, regroups logic far from a change.
 -----------
 
 ``make log-eco`` runs the edit on the final database of the eco variant (run r22) in the steps
-below, and writes the log_overflow variant.
+below, and writes the log_overflow variant. Steps 1 to 5 are ``flow/log_eco_edit.tcl``, steps 6
+and 7 ``flow/log_eco_route.tcl``, and the repair of steps 5 and 7 ``flow/log_eco_repair.tcl``.
 
 ==== ============================================================================================
 Step Action
@@ -947,18 +948,48 @@ Step Action
      and into its chain between two registers of that branch, so that no hop crosses gates.
 3    The new cells start at the mean of the cells that they connect to and are legalized with
      every start cell locked.
-4    The wires of every net whose pins changed are destroyed, and global and detailed routing
-     run incrementally. A pin with no access point (DRT-1231) destroys the wires of the net that
-     the router names, and routing runs again.
-5    The paths through every changed pin are timed on extracted wires at both corners, and the
-     free sites are filled.
+4    The wires of every net whose pins changed are destroyed, and those nets are routed
+     globally, incrementally.
+5    The paths through every changed pin are timed at every corner, the changed nets on
+     placement estimates and all others on the start layout's extracted wires, and repaired where
+     they miss the flow's margins, in up to three rounds.
+6    Detailed routing runs incrementally. A pin with no access point (DRT-1231) destroys the wires
+     of the net that the router names, and routing runs again.
+7    The paths through every changed pin are timed again on extracted wires. A miss starts
+     another round: repair, legalization, new wires for the nets that the repair changed, and
+     detailed routing, up to three rounds; then the free sites are filled.
 ==== ============================================================================================
 
-Step 5 stops the build when a path through a changed pin misses the flow's margins (5 ps of setup,
-6 ps of hold) at either corner, because such a path needs a repair round of its own, on that path
-alone. In runs r23 and r24 these paths kept at least 30 ps of setup at SS and 23 ps of hold at FF,
-so no round was needed, and no cell was resized. The hand-off scan order inserts each new register after its neighbour, which lengthens
-chains 4 and 8 by one flip-flop each.
+A repair acts only on the endpoints of changed paths that miss a margin (5 ps of setup, 6 ps of
+hold), and never over the whole block:
+
+- A setup miss resizes cells of its worst path, the ECO's own cells first and then start cells,
+  neither registers nor clock cells: a faster flavour of the same size, or a larger drive of the
+  same function where the larger cell fits the free sites beside it with its origin kept. A size
+  is kept only where it raises the endpoint's setup slack and leaves the hold slack through the
+  cell at the margin or where it was.
+- A hold miss puts hold cells in front of the endpoint's pin, up to three, each the smallest that
+  brings the endpoint to its margin, or else the largest that keeps the endpoint's setup slack at
+  its margin or where it was. The hold cells are placed by the pin and legalized with every start
+  cell and every earlier cell of the ECO locked.
+- The ECO stops with an error if a path still misses after three rounds at either stage, or if a
+  corner has no path through the changed pins.
+
+Estimates of the routed nets read some 40 ps worse on the changed paths than their extracted
+wires, and would have resized start cells that routing did not need, so step 5 times the
+unchanged nets and the nets of resized cells on the start layout's SPEF. Timing comes after
+step 4's global route, since the router reads the timing session's parasitics and routes
+otherwise.
+
+In runs r23 and r24 the changed paths kept at least 22 ps of setup at SS and 23 ps of hold at
+FF on estimates, and 30 ps and 23 ps on extracted wires, so no round was needed and no cell was
+resized; the scripts of commit f2092a3 had the check of step 7 without the repair, and the
+present scripts rebuild r24's final DEF unchanged. ``make log-eco-repair-test`` tries the
+rounds on margins raised to 35 ps of setup and 30 ps of hold, at the edit step and at the route
+step, and sees 60 ps of setup stop the ECO after three rounds
+(``runs/r25_log_eco_repair_test.rst``). The hand-off scan order
+inserts each new register after its neighbour, which lengthens chains 4 and 8 by one flip-flop
+each.
 
 12.4 Verification
 -----------------

@@ -242,21 +242,78 @@ foreach inst $new_insts {
 
 # The wires of every net whose pins changed go, so that the router builds
 # them again from the new pins.
-foreach name [dict keys $changed_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    dict unset changed_nets $name
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc eco_destroy_changed_wires {} {
+  foreach name [dict keys $::changed_nets] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset ::changed_nets $name
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+eco_destroy_changed_wires
 global_route -end_incremental
+
+# ============================================================================
+# Repair of the changed paths
+# ============================================================================
+
+# The paths through the changed nets are timed at every corner once they
+# are routed globally, and repaired where they miss the flow's margins, in
+# up to three rounds (log_eco_repair.tcl). Timing comes after the global
+# route, since the router reads the timing session's parasitics and would
+# route otherwise. The changed nets are timed on placement estimates,
+# and every other net on the start layout's extracted wires, since
+# estimates of the routed nets read some 40 ps worse on paths that
+# routing then met.
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir log_eco_repair.tcl]
+set eco_new_insts $new_insts
+
+# The nets that the edit changed, and those whose pins a repair created or
+# moved, are timed on estimates; a resized cell's nets keep the start
+# layout's figures, since the cell keeps its origin.
+proc eco_placement_parasitics {} {
+  estimate_parasitics -placement
+  set list $::env(REPORTS_DIR)/log_eco_placed_nets.txt
+  set handle [open $list w]
+  puts $handle [join [lsort -unique [concat $::eco_edit_nets [dict keys $::eco_estimated_nets]]] \n]
+  close $handle
+  puts [exec python3 [file join $::flow_dir .. scripts spef_drop_nets.py] \
+          --spef $::env(RESULTS_DIR)/6_final.spef --nets $list \
+          --out $::env(REPORTS_DIR)/log_eco_start.spef]
+  read_spef $::env(REPORTS_DIR)/log_eco_start.spef
+}
+
+set eco_edit_nets [dict keys $changed_nets]
+eco_placement_parasitics
+set pins [eco_changed_pins [dict keys $changed_nets]]
+eco_report_changed $pins placement
+for {set round 1} {[llength [eco_misses $pins]]} {incr round} {
+  if {$round > 3} {
+    error "eco: changed paths miss the margins after three repair rounds on placement estimates"
+  }
+  global_route -start_incremental
+  foreach name [eco_repair $pins] {
+    dict set changed_nets $name 1
+  }
+  eco_destroy_changed_wires
+  global_route -end_incremental
+  eco_placement_parasitics
+  set pins [eco_changed_pins [dict keys $changed_nets]]
+  eco_report_changed $pins "placement, round $round"
+}
+
 puts "eco: [dict size $changed_nets] nets changed"
 
 set report [open $out/changed_nets.txt w]
 puts $report [join [lsort [dict keys $changed_nets]] \n]
+close $report
+set report [open $out/eco_cells.txt w]
+puts $report [join [lsort [lmap inst $eco_new_insts {$inst getName}]] \n]
 close $report
 # Stitch record of the base with each new register after its neighbour
 set record [open $::env(LOG_ECO_SCAN_BASE)]

@@ -41,6 +41,11 @@ Runs r23 and r24 are the error log ECO of release 1.2 (``make log-eco``) on
 the final database of r22, each judged by a whole run of the sign-off
 command on the ECO's own configuration. Their overflow column is empty,
 because the ECO places and routes only its own cells and nets.
+``r24_equiv_attempts.rst`` records the attempts at r24's open equivalence
+item. Run r25 is no release layout: ``make log-eco-repair-test`` builds the
+ECO on raised margins to try its repair rounds, and its row gives the
+variant that repairs at the edit step, judged by the sign-off command's
+layout checks alone (``make log-eco-repair-signoff``).
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
@@ -79,6 +84,7 @@ r21_late_port_buffers        ECO, GDS    --      --      --     --              
 r22_queue_region_pins        sign-off    +44.9   0       +4.2   0.0959 (32)     0 / 0    10,328    60,693
 r23_log_eco_first            sign-off    +44.8   0       +4.2   --              0 / 0    10,330    60,703
 r24_log_eco                  sign-off    +44.8   0       +4.2   --              0 / 0    10,330    60,702
+r25_log_eco_repair_test      ECO test    +44.8   0       +4.2   --              0 / 0    10,330    60,709
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis

@@ -7,10 +7,15 @@ name     = "buddleia_ecc-log_overflow"
 design   = "eco/design.json"
 patience = 3
 
+# The layout's flow variant: the ECO's own, or a test variant of its repair
+# rounds (make log-eco-repair-signoff)
+[vars]
+layout = "log_overflow"
+
 [files]
 synth = "build/log_overflow/synth/buddleia_ecc.synth.v"
-def   = "build/flow/results/asap7/buddleia_ecc/log_overflow/6_final.def"
-gds   = "build/flow/results/asap7/buddleia_ecc/log_overflow/6_final.gds"
+def   = "build/flow/results/asap7/buddleia_ecc/$layout/6_final.def"
+gds   = "build/flow/results/asap7/buddleia_ecc/$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen base
