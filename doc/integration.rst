@@ -148,6 +148,15 @@ the clock pin of ``clk_core`` (``max_clock_tree_path``, the latest sink without 
 balances its own registers against the block should use the model's figures, or flat timing
 with the SPEF.
 
+Inside the block, hold from registers to registers and to memory pins is at least 4.1 ps at FF
+on the hand-off parasitics, with the functional constraints and scan enable left free (``make
+worst-paths`` on release 1.1's layout, which release 1.2 keeps there). Twelve endpoints lie
+below the flow's hold margin of 6 ps: four inputs of subchannel B's upper write-buffer memory
+(4.1 to 5.4 ps) and eight scan inputs (5.1 to 5.9 ps). The timing models
+carry no internal path. A parent that times the block flat, with its own tree ahead of the clock
+pin, its own derates and its own reading of the memories' views, can read these slacks a few ps
+smaller than the block's own sign-off, and should check hold inside the block at FF.
+
 6 Resets
 ========
 

@@ -186,5 +186,29 @@ foreach command [concat $session [list $query]] {
   puts $out "  $command"
 }
 puts $out ""
+
+# Inside the block, from register to register or memory: hold slack at the
+# fast corner below the flow's margin of 6 ps, which the sign-off timing of
+# the block alone does not judge, and which a parent's flat timing may read
+# a few ps smaller
+if {$corner eq "fast"} {
+  set inner [list find_timing_paths -path_delay min -from {[all_registers]} \
+    -to {[all_registers -data_pins]} -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 6 -sort_by_slack]
+  set inner_paths [find_timing_paths -path_delay min -from [all_registers] \
+    -to [all_registers -data_pins] -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 6 -sort_by_slack]
+  set below4 [llength [lmap path $inner_paths {expr {[get_property $path slack] < 4 ? 1 : [continue]}}]]
+  puts $out "Hold from registers to registers and memory pins, fast corner, below 6 ps: [llength $inner_paths] endpoints, $below4 below 4 ps"
+  puts $out ""
+  foreach path $inner_paths {
+    puts $out [format "  %5.1f  %s -> %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  puts $out ""
+  puts $out "Command:"
+  puts $out "  $inner"
+  puts $out ""
+}
 close $out
 puts "worst_paths: $corner, [llength $rows] paths"
