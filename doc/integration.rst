@@ -149,8 +149,8 @@ balances its own registers against the block should use the model's figures, or 
 with the SPEF.
 
 Inside the block, hold from registers to registers and to memory pins is at least 4.1 ps at FF
-on the hand-off parasitics, with the functional constraints and scan enable left free (``make
-worst-paths`` on release 1.1's layout, which release 1.2 keeps there). Twelve endpoints lie
+on the hand-off parasitics and the functional constraints, under which the scan inputs' hold
+checks stay timed (``make worst-paths`` on release 1.1's layout, which release 1.2 keeps there). Twelve endpoints lie
 below the flow's hold margin of 6 ps: four inputs of subchannel B's upper write-buffer memory
 (4.1 to 5.4 ps) and eight scan inputs (5.1 to 5.9 ps). The timing models
 carry no internal path. A parent that times the block flat, with its own tree ahead of the clock
