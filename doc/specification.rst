@@ -976,8 +976,9 @@ hold), and never over the whole block:
   corner has no path through the changed pins.
 
 The test of free sites reads every cell of the block for each candidate size, so a repair over
-hundreds of endpoints is slow: a trial at 100 ps of setup margin still ran after 20 minutes and
-was stopped, while the trials of ``make log-eco-repair-test`` end in about a minute.
+hundreds of endpoints is slow: a trial at 100 ps of setup margin, with 1,462 endpoints in its
+second round, still ran after 9 minutes and was stopped, while the trials of ``make
+log-eco-repair-test`` end in about a minute.
 
 Estimates of the routed nets read some 40 ps worse on the changed paths than their extracted
 wires, and would have resized start cells that routing did not need, so step 5 times the
