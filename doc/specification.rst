@@ -975,8 +975,8 @@ hold), and never over the whole block:
 - The ECO stops with an error if a path still misses after three rounds at either stage, or if a
   corner has no path through the changed pins.
 
-The test of free sites reads every cell of the block for each candidate size, so a repair over
-hundreds of endpoints is slow: a trial at 100 ps of setup margin, with 1,462 endpoints in its
+Each candidate size is timed at every corner and tested for free sites against every cell of the
+block, so a repair over hundreds of endpoints is slow: a trial at 100 ps of setup margin, with 1,462 endpoints in its
 second round, still ran after 9 minutes and was stopped, while the trials of ``make
 log-eco-repair-test`` end in about a minute.
 
