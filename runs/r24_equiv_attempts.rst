@@ -41,7 +41,7 @@ r24 with the command's version 1.6d, unless the table says otherwise.
 2   ``patience = 10``, which multiplies every time-out              --      12 undecided
 3   Two other formulations of the RTL patch, each synthesized and   --      the same spread of
     compared with the 1.1 netlist; the encoder cones moved alike            encoder cones
-4   As configured, again, on commit 656bfae (a later session)       411 s   12 undecided
+4   As configured, again, on commit 656bfae, after the release       411 s   12 undecided
 5   A synthesis of the patched RTL told to build every operator     464 s   12 undecided
     as release 1.1's synthesis did (46 of 46 so built), as
     ``files.synth`` of a scratch copy of the configuration
