@@ -975,10 +975,11 @@ hold), and never over the whole block:
 - The ECO stops with an error if a path still misses after three rounds at either stage, or if a
   corner has no path through the changed pins.
 
-Each candidate size is timed at every corner and tested for free sites against every cell of the
-block, so a repair over hundreds of endpoints is slow: a trial at 100 ps of setup margin, with 1,462 endpoints in its
-second round, still ran after 9 minutes and was stopped, while the trials of ``make
-log-eco-repair-test`` end in about a minute.
+Each candidate size is timed at every corner and tested for free sites against the cells of its
+row, so a repair over hundreds of endpoints takes minutes: a trial at 100 ps of setup margin
+made 564 resizes in three rounds and stopped after 4.5 minutes. A first version of the free-site
+test read every cell of the block for each candidate, and the same trial still ran after 9
+minutes in its second round.
 
 Estimates of the routed nets read some 40 ps worse on the changed paths than their extracted
 wires, and would have resized start cells that routing did not need, so step 5 times the

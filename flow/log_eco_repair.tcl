@@ -138,19 +138,24 @@ proc eco_instance_slack {inst delay} {
 # Free sites
 # ============================================================================
 
-# The placed cells of a row, and the macros, for the test of a larger cell
-proc eco_row_boxes {y} {
-  set boxes {}
+# The placed cells by row, and the cells taller than a row, for the test of
+# a larger cell; made once a round, before any cell of the round is added.
+# A resize keeps a cell in its row, so the index holds cells, not boxes.
+proc eco_index_rows {} {
+  set ::eco_rows [dict create]
+  set ::eco_tall {}
+  set height [[[lindex [$::block getRows] 0] getSite] getHeight]
   foreach inst [$::block getInsts] {
     if {![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box yMin] <= $y && [$box yMax] > $y} {
-      lappend boxes [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box yMax] - [$box yMin] > $height} {
+      lappend ::eco_tall $inst
+    } else {
+      dict lappend ::eco_rows [$box yMin] $inst
     }
   }
-  return $boxes
 }
 
 # Does the instance, as it now stands, overlap no other cell and stay in
@@ -161,12 +166,17 @@ proc eco_fits {inst} {
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
     return 0
   }
-  foreach entry [eco_row_boxes [$box yMin]] {
-    lassign $entry other x1 y1 x2 y2
+  set others $::eco_tall
+  if {[dict exists $::eco_rows [$box yMin]]} {
+    lappend others {*}[dict get $::eco_rows [$box yMin]]
+  }
+  foreach other $others {
     if {$other eq $inst} {
       continue
     }
-    if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
       return 0
     }
   }
@@ -377,6 +387,7 @@ proc eco_fix_hold {endpoint changed_var} {
 proc eco_repair {pins} {
   set changed [dict create]
   set placed $::eco_new_insts
+  eco_index_rows
   set misses [eco_misses $pins]
   foreach miss $misses {
     lassign $miss delay corner slack endpoint

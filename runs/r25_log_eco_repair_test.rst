@@ -21,7 +21,7 @@ c2e8689770168d78).
 ``make log-eco-repair-test`` tries the rounds on margins raised above what
 the changed paths have, in three flow variants of their own, from the same
 start database (r22) and edit list as r24. None of them is a release
-layout. The whole target took 1.5 minutes on 8 threads.
+layout. The whole target took 1.5 to 2 minutes on 8 threads.
 
 =====================  =====================  =====================  ==============================
 Variant                Edit step margins      Route step margins     Outcome
@@ -57,8 +57,9 @@ register by 0.2 um and did not count its clock net as changed. The layout has 32
 cells) and 96 nets with new wires.
 
 ``make log-eco-repair-signoff`` ran the sign-off command's layout checks
-on this variant (its configuration with ``-D layout=log_overflow_repair``),
-in 17 minutes on 8 threads:
+on this variant's final DEF (SHA-256 6727b25a71eff7a9), with the ECO's
+configuration and ``-D layout=log_overflow_repair``, in 17 minutes on 8
+threads:
 
 .. code-block:: text
 
@@ -108,3 +109,14 @@ they can't. On the release's changed paths the estimates of step 5 read
 The setup endpoints were the clock-gate enables of subchannel A's log and
 of subchannel B's device 7 counter, and one return-FIFO register of B, all
 behind nets that the edit changed; no register or clock cell was resized.
+
+6 Speed
+=======
+
+A trial of the edit step alone at 100 ps of setup margin, run by hand as
+the stop case of the target with ``SETUP_SLACK_MARGIN=100``, made 564
+resizes in three rounds and stopped with the same error after 4.5 minutes.
+Its first run, with a free-site test that read every cell of the block for
+each candidate size, still ran after 9 minutes in its second round (1,462
+endpoints) and was stopped; the test now reads the cells of the row alone.
+No layout of these trials was kept.
