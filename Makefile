@@ -519,6 +519,26 @@ signoff: eco log-eco
 log-eco-checks:
 	$(MAKE) --no-print-directory $(LOG_ECO_CHECKS) checks
 
+# The cones of the registers that the sign-off equivalence of the ECO leaves
+# undecided, in the ECO's netlist and in the patched RTL's synthesis: the
+# gates of each without a functional twin in the other (runs/r24_equiv_attempts)
+EQUIV_POINTS ?= $(SIGNOFF_OUT)_$(ECO_VARIANT)/equiv/points.txt
+.PHONY: equiv-cones test-cone-twins
+equiv-cones: $(LOG_ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
+	python3 $(ROOT)/scripts/cone_twins.py --layout $(LOG_ECO_RESULTS)/6_final.v --synth $(ECO_NETLIST) \
+	  --points $(EQUIV_POINTS) --models $(CELL_MODELS) $(MACRO_MODELS)
+
+# The script on small cases: a regrouped tree passes, a tree that leaves out
+# a register and a points file with a line it can't read must fail
+CONE_CASES := $(ROOT)/tests/cases/cone_twins
+test-cone-twins:
+	python3 $(ROOT)/scripts/cone_twins.py --layout $(CONE_CASES)/layout.v --synth $(CONE_CASES)/synth.v \
+	  --points $(CONE_CASES)/points.txt --models $(CELL_MODELS) $(MACRO_MODELS)
+	! python3 $(ROOT)/scripts/cone_twins.py --layout $(CONE_CASES)/layout.v --synth $(CONE_CASES)/synth_bad.v \
+	  --points $(CONE_CASES)/points.txt --models $(CELL_MODELS) $(MACRO_MODELS)
+	! python3 $(ROOT)/scripts/cone_twins.py --layout $(CONE_CASES)/layout.v --synth $(CONE_CASES)/synth.v \
+	  --points $(CONE_CASES)/points_bad.txt --models $(CELL_MODELS) $(MACRO_MODELS)
+
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -554,4 +574,4 @@ toggle-coverage-eco: eco-sources
 test-early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
 
-ci: test-model test-function test-function-eco flow-ci checks test-early
+ci: test-model test-cone-twins test-function test-function-eco flow-ci checks test-early

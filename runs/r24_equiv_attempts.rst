@@ -62,3 +62,46 @@ the 12 encoder cones as the new synthesis has them, which would add cells
 and wires far from the change. Neither was taken. The item stays open in
 ``signoff/pending`` with its reason starting ``tool:``, release 1.2 is not
 signed off, and release 1.1 stays the signed-off release.
+
+3 The cost of rebuilding the cones
+==================================
+
+``make equiv-cones`` (``scripts/cone_twins.py``) measures the second route.
+For each undecided register it takes the cone of gates in front of its D
+pin in the ECO's netlist and in the patched RTL's synthesis, simulates both
+on 256 random words at the registers, memories and ports, and counts the
+gate outputs of one cone whose function (or its complement) appears
+nowhere in the other netlist's cones of the same encoder lane. It fails if
+the two cones of a register compute different functions, and on a points
+file that it can't read (``make test-cone-twins``, in CI, shows both).
+
+The run below read the ECO netlist of layout r24 (final DEF
+c2e8689770168d78), the netlist of ``make eco-synth``, and the points list
+of attempt 4, which equals that of attempt 1.
+
+=========================================  ======  =======  =========  =======
+Register                                   ECO     no twin  synthesis  no twin
+=========================================  ======  =======  =========  =======
+``u_sub_a.g_encode[2]`` codeword[66]       144     40       135        43
+``u_sub_a.g_encode[2]`` codeword[74]       149     40       142        44
+``u_sub_a.g_encode[3]`` codeword[66]       150     37       142        33
+``u_sub_a.g_encode[3]`` codeword[67]       162     43       166        46
+``u_sub_a.g_encode[3]`` codeword[74]       152     39       145        34
+``u_sub_a.g_encode[3]`` codeword[75]       158     43       163        45
+``u_sub_b.g_encode[1]`` codeword[66]       140     42       126        36
+``u_sub_b.g_encode[1]`` codeword[74]       139     42       132        38
+``u_sub_b.g_encode[2]`` codeword[66]       142     37       128        34
+``u_sub_b.g_encode[2]`` codeword[74]       144     37       133        35
+``u_sub_b.g_encode[3]`` codeword[67]       175     36       174        46
+``u_sub_b.g_encode[3]`` codeword[75]       171     35       171        45
+=========================================  ======  =======  =========  =======
+
+The two cones of each register compute the same function on every pattern.
+About a quarter of each cone has no twin on the other side, spread over
+the tree rather than at its top, so no small edit near the registers gives
+the check internal points to match. Across the 12 cones (866 cells in the
+ECO, 833 in the synthesis), rebuilding them as the synthesis has them would
+add 247 cells and remove 135, of the 244 without a twin, that load only
+these cones. The ECO's bounds are 100 cells added and 40 removed, and it
+adds 25 and removes 16 in r24, so this route would break both bounds by more
+than twice, besides moving logic far from the change. It stays untaken.
