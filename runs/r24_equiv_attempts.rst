@@ -45,6 +45,8 @@ r24 with the command's version 1.6d, unless the table says otherwise.
 5   A synthesis of the patched RTL told to build every operator     464 s   12 undecided
     as release 1.1's synthesis did (46 of 46 so built), as
     ``files.synth`` of a scratch copy of the configuration
+6   As configured, again, on commit fa11cf3, with the command       456 s   the same 12
+    unchanged since attempt 4                                               undecided
 ==  ==============================================================  ======  ==================
 
 Attempt 5 first ran the frozen synthesis script on release 1.1's RTL with
