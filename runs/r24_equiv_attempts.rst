@@ -49,6 +49,10 @@ r24 with the command's version 1.6d, unless the table says otherwise.
     unchanged since attempt 4                                               undecided
 ==  ==============================================================  ======  ==================
 
+The whole sign-off run of ``make signoff`` in a clean checkout of commit
+098f6ce, which rebuilt r24's final DEF unchanged, left the same 12
+registers undecided (906 s).
+
 Attempt 5 first ran the frozen synthesis script on release 1.1's RTL with
 the record of its operators written beside the netlist, which came out
 byte for byte equal to release 1.1's netlist, and then built the patched
