@@ -528,6 +528,32 @@ equiv-cones: $(LOG_ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
 	python3 $(ROOT)/scripts/cone_twins.py --layout $(LOG_ECO_RESULTS)/6_final.v --synth $(ECO_NETLIST) \
 	  --points $(EQUIV_POINTS) --models $(CELL_MODELS) $(MACRO_MODELS)
 
+# Release 1.1's RTL synthesized by the frozen script under small changes of
+# the error log (tests/cases/synth_perturb), and the ECO's patched RTL, each
+# held to the base synthesis: the same bytes, or the encoder registers whose
+# cones changed form (runs/r24_equiv_attempts.rst, section 4)
+PERTURB_DIR   := $(ROOT)/build/synth_perturb
+PERTURB_CASES := $(sort $(wildcard $(ROOT)/tests/cases/synth_perturb/*.patch))
+PERTURB_CONES  = python3 $(ROOT)/scripts/cone_twins.py --layout $(NETLIST) --summary \
+                 --match '\.g_encode\[[0-9]+\]\.u_lane\.codeword\[' --models $(CELL_MODELS) $(MACRO_MODELS)
+.PHONY: synth-perturb
+synth-perturb: $(NETLIST) $(ECO_NETLIST)
+	@test -n "$(PERTURB_CASES)" || { echo "synth-perturb: no cases"; exit 1; }
+	@for patch in $(PERTURB_CASES); do \
+	  name=$$(basename $$patch .patch); dir=$(PERTURB_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/out; cp -r $(ROOT)/rtl $$dir/; \
+	  patch -p1 --no-backup-if-mismatch -s -d $$dir < $$patch || exit 1; \
+	  SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(patsubst $(ROOT)/%,$$dir/%,$(RTL))" SYNTH_SDC=$(FLOW_SDC) \
+	    SYNTH_OUT=$$dir/out SYNTH_THREADS=$(THREADS) $(SYNTH_COMMAND) > $$dir/synth.log 2>&1 || \
+	    { tail -20 $$dir/synth.log; exit 1; }; \
+	  if cmp -s $$dir/out/$(TOP).synth.v $(NETLIST); then \
+	    echo "synth-perturb: $$name: the base netlist, byte for byte"; \
+	  else \
+	    echo "synth-perturb: $$name:"; $(PERTURB_CONES) --synth $$dir/out/$(TOP).synth.v || exit 1; \
+	  fi; \
+	done
+	@echo "synth-perturb: the ECO's patched RTL:"; $(PERTURB_CONES) --synth $(ECO_NETLIST)
+
 # The script on small cases: a regrouped tree passes, a tree that leaves out
 # a register and a points file with a line it can't read must fail
 CONE_CASES := $(ROOT)/tests/cases/cone_twins

@@ -111,3 +111,39 @@ add 247 cells and remove 135, of the 244 without a twin, that load only
 these cones. The ECO's bounds are 100 cells added and 40 removed, and it
 adds 25 and removes 16 in r24, so this route would break both bounds by more
 than twice, besides moving logic far from the change. It stays untaken.
+
+4 Why no formulation of the patch keeps the encoder
+===================================================
+
+Attempt 3 found the encoder cones moved alike under two other formulations
+of the RTL patch. ``make synth-perturb`` asks whether any change of the
+error log's logic leaves them: it applies each patch of
+``tests/cases/synth_perturb`` to release 1.1's RTL, synthesizes the result
+with the frozen script, and holds the netlist to release 1.1's synthesis,
+byte for byte or, where it differs, by ``scripts/cone_twins.py`` over all
+640 registers of the eight encode lanes. The ECO's patched RTL is held to
+it too. The run below is that of the commit that adds the target, whose
+RTL, synthesis script and patched netlist are those of release 1.2:
+
+==============  ===============================================  ==============================
+Case            Change of the error log                          Encoder registers whose cones
+                                                                 changed form
+==============  ===============================================  ==============================
+rename          ``log_clk`` renamed, no logic changed            none: 1.1's netlist, byte for
+                                                                 byte
+status_bit      LOG_STATUS bit 25 reads ``line_logged``          128 of 640
+flag            a flag set by a line that finds the log full,    128 of 640
+                beside 1.1's capture
+ECO patch       the change of release 1.2                        128 of 640
+==============  ===============================================  ==============================
+
+In the three cases that change logic, the 128 registers are the same (the
+SHA-256 of their sorted names is 887c460058718207 each time): all 16 parity
+bits, codeword[64] to codeword[79], of all eight encode lanes. The
+synthesis thus builds every parity tree of the encoder anew on any change
+of logic anywhere in the error log, however small, while a change of names
+alone leaves the netlist as it was. No formulation of the patch can keep
+release 1.1's parity trees, and with them the points that the sign-off
+equivalence would match; of the 128 registers that move, it proves 116 and
+leaves the 12 of the table in section 2 undecided.
+

@@ -17,11 +17,14 @@ the reference has them, and the cells that would then lose every load.
 
 The script fails, with exit 1, if a listed register is missing, if a cone
 holds a cell whose function the table below lacks, if a line of the points
-file can't be read, if no register is listed, or if the two cones of a
-register compute different functions on the random words.
+file can't be read, if no register is listed (or matched by --match, which
+takes the registers from the synthesis's netlist by name in place of a
+points file), or if the two cones of a register compute different
+functions on the random words.
 """
 
 import argparse
+import hashlib
 import random
 import re
 import sys
@@ -225,6 +228,11 @@ class View:
         return self.net(self.netlist.instances[instance][1][pin][0])
 
 
+def natural(name):
+    """Sort key that puts 'q[9]' before 'q[10]'."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def register_key(instance):
     """A register's name without the synthesis's tag ('$_DFF_P_')."""
     return instance.split("$")[0]
@@ -253,9 +261,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--layout", required=True, help="netlist of the layout")
     parser.add_argument("--synth", required=True, help="netlist of the reference synthesis")
-    parser.add_argument("--points", required=True, help="points list of the equivalence check")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--points", help="points list of the equivalence check")
+    source.add_argument("--match", help="regular expression: every register of the synthesis whose name it finds")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models that give pin directions")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--summary", action="store_true", help="leave out the line of each register")
     args = parser.parse_args()
 
     random.seed(args.seed)
@@ -265,10 +276,15 @@ def main():
         """Output pins from the models, which give one threshold flavour of each cell."""
         return outputs.get(re.sub(r"_ASAP7_75t_(SL|L)$", "_ASAP7_75t_R", cell), set())
     try:
-        listed = read_points(args.points)
         leaves = {}
         layout = View(args.layout, outputs_of, leaves)
         synth = View(args.synth, outputs_of, leaves)
+        if args.points:
+            listed = read_points(args.points)
+        else:
+            listed = sorted(name for name in synth.registers if re.search(args.match, name))
+            if not listed:
+                raise ValueError(f"no register of the synthesis matches {args.match}")
         for register in listed:
             for view, name in ((layout, "layout"), (synth, "synthesis")):
                 if register not in view.registers:
@@ -291,9 +307,11 @@ def main():
             functions[name] = found
 
         print(f"cone_twins: {len(listed)} registers in {len(units)} units, {WORD} random patterns")
-        print(f"{'register':58s} {'layout':>7s} {'no twin':>8s} {'synth':>7s} {'no twin':>8s}")
+        if not args.summary:
+            print(f"{'register':58s} {'layout':>7s} {'no twin':>8s} {'synth':>7s} {'no twin':>8s}")
         add, lose, layout_cells, synth_cells = set(), set(), set(), set()
         failed = 0
+        differ = []
         for register in listed:
             mine, theirs = layout.cone(register), synth.cone(register)
             top_layout = layout.net(layout.netlist.instances[layout.registers[register]][1]["D"][0])
@@ -306,8 +324,11 @@ def main():
             add |= {instance for instance, _ in new}
             lose |= {instance for instance, _ in old}
             layout_cells |= {instance for instance, _ in mine}
+            if new or old:
+                differ.append(register)
             synth_cells |= {instance for instance, _ in theirs}
-            print(f"{register:58s} {len(mine):7d} {len(old):8d} {len(theirs):7d} {len(new):8d}")
+            if not args.summary:
+                print(f"{register:58s} {len(mine):7d} {len(old):8d} {len(theirs):7d} {len(new):8d}")
 
         # A layout cell without a twin goes only if every load it has lies in the listed cones
         listed_instances = {layout.registers[register] for register in listed}
@@ -319,6 +340,12 @@ def main():
                         ends += bits
         kept = front(layout, ends)
         removed = lose - kept
+        print(f"cone_twins: {len(differ)} of {len(listed)} registers have a gate without a twin on either side; "
+              f"their names' SHA-256 {hashlib.sha256(chr(10).join(sorted(differ)).encode()).hexdigest()[:16]}")
+        for unit in units:
+            names = [register[len(unit):] for register in differ if register.startswith(unit)]
+            if names:
+                print(f"cone_twins:   {unit} {len(names)}: {' '.join(sorted(names, key=natural))}")
         print(f"cone_twins: cells in the listed cones: layout {len(layout_cells)}, synthesis {len(synth_cells)}")
         print(f"cone_twins: synthesis cells with an output that has no twin in the layout's unit cones "
               f"(to add): {len(add)}")
