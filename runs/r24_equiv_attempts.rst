@@ -103,9 +103,12 @@ Register                                   ECO     no twin  synthesis  no twin
 =========================================  ======  =======  =========  =======
 
 The two cones of each register compute the same function on every pattern.
-About a quarter of each cone has no twin on the other side, spread over
-the tree rather than at its top, so no small edit near the registers gives
-the check internal points to match. Across the 12 cones (866 cells in the
+About a quarter of each cone has no twin on the other side. In the first
+three cones of the table, read level by level from the register, these
+gates lie two to eight levels before it, among gates that have twins,
+while the two levels nearest the register have twins throughout; so no
+small edit at the top of the trees gives the check the points that it
+lacks. Across the 12 cones (866 cells in the
 ECO, 833 in the synthesis), rebuilding them as the synthesis has them would
 add 247 cells and remove 135, of the 244 without a twin, that load only
 these cones. The ECO's bounds are 100 cells added and 40 removed, and it
