@@ -81,39 +81,41 @@ nowhere in the other netlist's cones of the same encoder lane. It fails if
 the two cones of a register compute different functions, and on a points
 file that it can't read (``make test-cone-twins``, in CI, shows both).
 
-The run below read the ECO netlist of layout r24 (final DEF
-c2e8689770168d78), the netlist of ``make eco-synth``, and the points list
-of attempt 4, which equals that of attempt 1.
+The run below, on the commit that adds the levels column, read the ECO
+netlist of layout r24 (final DEF c2e8689770168d78), the netlist of ``make
+eco-synth``, and the points list of attempt 6, which equals those of
+attempts 1 and 4.
 
-=========================================  ======  =======  =========  =======
-Register                                   ECO     no twin  synthesis  no twin
-=========================================  ======  =======  =========  =======
-``u_sub_a.g_encode[2]`` codeword[66]       144     40       135        43
-``u_sub_a.g_encode[2]`` codeword[74]       149     40       142        44
-``u_sub_a.g_encode[3]`` codeword[66]       150     37       142        33
-``u_sub_a.g_encode[3]`` codeword[67]       162     43       166        46
-``u_sub_a.g_encode[3]`` codeword[74]       152     39       145        34
-``u_sub_a.g_encode[3]`` codeword[75]       158     43       163        45
-``u_sub_b.g_encode[1]`` codeword[66]       140     42       126        36
-``u_sub_b.g_encode[1]`` codeword[74]       139     42       132        38
-``u_sub_b.g_encode[2]`` codeword[66]       142     37       128        34
-``u_sub_b.g_encode[2]`` codeword[74]       144     37       133        35
-``u_sub_b.g_encode[3]`` codeword[67]       175     36       174        46
-``u_sub_b.g_encode[3]`` codeword[75]       171     35       171        45
-=========================================  ======  =======  =========  =======
+=========================================  ======  =======  ======  =========  =======
+Register                                   ECO     no twin  levels  synthesis  no twin
+=========================================  ======  =======  ======  =========  =======
+``u_sub_a.g_encode[2]`` codeword[66]       144     40       2-7     135        43
+``u_sub_a.g_encode[2]`` codeword[74]       149     40       2-7     142        44
+``u_sub_a.g_encode[3]`` codeword[66]       150     37       2-8     142        33
+``u_sub_a.g_encode[3]`` codeword[67]       162     43       2-8     166        46
+``u_sub_a.g_encode[3]`` codeword[74]       152     39       2-8     145        34
+``u_sub_a.g_encode[3]`` codeword[75]       158     43       2-8     163        45
+``u_sub_b.g_encode[1]`` codeword[66]       140     42       1-7     126        36
+``u_sub_b.g_encode[1]`` codeword[74]       139     42       1-7     132        38
+``u_sub_b.g_encode[2]`` codeword[66]       142     37       1-7     128        34
+``u_sub_b.g_encode[2]`` codeword[74]       144     37       1-7     133        35
+``u_sub_b.g_encode[3]`` codeword[67]       175     36       2-7     174        46
+``u_sub_b.g_encode[3]`` codeword[75]       171     35       2-7     171        45
+=========================================  ======  =======  ======  =========  =======
 
 The two cones of each register compute the same function on every pattern.
-About a quarter of each cone has no twin on the other side. In the first
-three cones of the table, read level by level from the register, these
-gates lie two to eight levels before it, among gates that have twins,
-while the two levels nearest the register have twins throughout; so no
-small edit at the top of the trees gives the check the points that it
-lacks. Across the 12 cones (866 cells in the
-ECO, 833 in the synthesis), rebuilding them as the synthesis has them would
-add 247 cells and remove 135, of the 244 without a twin, that load only
-these cones. The ECO's bounds are 100 cells added and 40 removed, and it
-adds 25 and removes 16 in r24, so this route would break both bounds by more
-than twice, besides moving logic far from the change. It stays untaken.
+About a quarter of each cone has no twin on the other side. The levels
+column gives, for the ECO's gates without a twin, how many gates lie at
+least between each of them and the register's D pin (level 0): they lie
+one or two to seven or eight levels before the register, among gates that
+have twins, and only the gate that drives D has a twin in every cone. So
+no small edit at the top of the trees gives the check the points that it
+lacks. Across the 12 cones (866 cells in the ECO, 833 in the synthesis),
+rebuilding them as the synthesis has them would add 247 cells and remove
+135, of the 244 without a twin, that load only these cones. The ECO's
+bounds are 100 cells added and 40 removed, and it adds 25 and removes 16 in
+r24, so this route would break both bounds by more than twice, besides
+moving logic far from the change. It stays untaken.
 
 4 Why no formulation of the patch keeps the encoder
 ===================================================

@@ -14,6 +14,9 @@ like a listed one up to its last '.', so logic that other bits of the same
 unit share counts as found. From the counts follow the cells that an edit
 of the layout's netlist would have to add to rebuild the listed cones as
 the reference has them, and the cells that would then lose every load.
+For the layout's gates without a twin, the line of each register gives
+the span of their levels: the fewest gates between each and the D pin,
+which is level 0.
 
 The script fails, with exit 1, if a listed register is missing, if a cone
 holds a cell whose function the table below lacks, if a line of the points
@@ -223,6 +226,30 @@ class View:
             stack += [pins[p][0] for p in pins if p not in outputs]
         return found
 
+    def levels(self, register):
+        """Each (instance, output pin) of a register's cone, with its fewest gates to the D pin (0 at D)."""
+        instance = self.registers[register]
+        found = {}
+        frontier = [(self.netlist.instances[instance][1]["D"][0], 0)]
+        seen = set()
+        while frontier:
+            next_frontier = []
+            for bit, level in frontier:
+                if bit in seen:
+                    continue
+                seen.add(bit)
+                source, pin, _ = self.driven.get(bit, ("port", bit, 0))
+                if source == "assign":
+                    next_frontier.append((pin, level))
+                    continue
+                if source == "port" or self.sequential(source):
+                    continue
+                found.setdefault((source, pin), level)
+                cell, pins, outputs = self.netlist.instances[source]
+                next_frontier += [(pins[p][0], level + 1) for p in pins if p not in outputs]
+            frontier = next_frontier
+        return found
+
     def output_value(self, pair):
         instance, pin = pair
         return self.net(self.netlist.instances[instance][1][pin][0])
@@ -308,7 +335,7 @@ def main():
 
         print(f"cone_twins: {len(listed)} registers in {len(units)} units, {WORD} random patterns")
         if not args.summary:
-            print(f"{'register':58s} {'layout':>7s} {'no twin':>8s} {'synth':>7s} {'no twin':>8s}")
+            print(f"{'register':58s} {'layout':>7s} {'no twin':>8s} {'levels':>7s} {'synth':>7s} {'no twin':>8s}")
         add, lose, layout_cells, synth_cells = set(), set(), set(), set()
         failed = 0
         differ = []
@@ -328,7 +355,10 @@ def main():
                 differ.append(register)
             synth_cells |= {instance for instance, _ in theirs}
             if not args.summary:
-                print(f"{register:58s} {len(mine):7d} {len(old):8d} {len(theirs):7d} {len(new):8d}")
+                depth = layout.levels(register)
+                seen_levels = sorted(depth[pair] for pair in old if pair in depth)
+                span = f"{seen_levels[0]}-{seen_levels[-1]}" if seen_levels else "-"
+                print(f"{register:58s} {len(mine):7d} {len(old):8d} {span:>7s} {len(theirs):7d} {len(new):8d}")
 
         # A layout cell without a twin goes only if every load it has lies in the listed cones
         listed_instances = {layout.registers[register] for register in listed}
