@@ -528,6 +528,17 @@ equiv-cones: $(LOG_ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
 	python3 $(ROOT)/scripts/cone_twins.py --layout $(LOG_ECO_RESULTS)/6_final.v --synth $(ECO_NETLIST) \
 	  --points $(EQUIV_POINTS) --models $(CELL_MODELS) $(MACRO_MODELS)
 
+# The SAT conflicts that each parity register's two cones need, joined as
+# one miter and proved alone (runs/r24_equiv_attempts.rst, section 5)
+CONE_MITER_DIR   := $(ROOT)/build/analysis/cone_miter
+CONE_CONFLICTS   ?= 40000000
+.PHONY: equiv-conflicts test-cone-miter
+equiv-conflicts: $(LOG_ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
+	rm -rf $(CONE_MITER_DIR)
+	python3 $(ROOT)/scripts/cone_miter.py --layout $(LOG_ECO_RESULTS)/6_final.v --synth $(ECO_NETLIST) \
+	  --match '\.g_encode\[[0-9]+\]\.u_lane\.codeword\[(6[4-9]|7[0-9])\]$$' --models $(CELL_MODELS) $(MACRO_MODELS) \
+	  --work $(CONE_MITER_DIR) --conflicts $(CONE_CONFLICTS) --seconds 2400 --jobs $(THREADS)
+
 # Release 1.1's RTL synthesized by the frozen script under small changes of
 # the error log (tests/cases/synth_perturb), and the ECO's patched RTL, each
 # held to the base synthesis: the same bytes, or the encoder registers whose
@@ -565,6 +576,18 @@ test-cone-twins:
 	! python3 $(ROOT)/scripts/cone_twins.py --layout $(CONE_CASES)/layout.v --synth $(CONE_CASES)/synth.v \
 	  --points $(CONE_CASES)/points_bad.txt --models $(CELL_MODELS) $(MACRO_MODELS)
 
+# The miter on the same cases: the regrouped tree is proved, and the tree
+# without a register, a proof cut off by its conflict limit and the bad
+# points file must fail
+CONE_MITER = python3 $(ROOT)/scripts/cone_miter.py --layout $(CONE_CASES)/layout.v --models $(CELL_MODELS) $(MACRO_MODELS)
+test-cone-miter:
+	rm -rf $(ROOT)/build/test_cone_miter
+	$(CONE_MITER) --synth $(CONE_CASES)/synth.v --points $(CONE_CASES)/points.txt --work $(ROOT)/build/test_cone_miter/good
+	! $(CONE_MITER) --synth $(CONE_CASES)/synth_bad.v --points $(CONE_CASES)/points.txt --work $(ROOT)/build/test_cone_miter/bad
+	! $(CONE_MITER) --synth $(CONE_CASES)/synth.v --points $(CONE_CASES)/points.txt --conflicts 1 \
+	  --work $(ROOT)/build/test_cone_miter/limit
+	! $(CONE_MITER) --synth $(CONE_CASES)/synth.v --points $(CONE_CASES)/points_bad.txt --work $(ROOT)/build/test_cone_miter/points
+
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -600,4 +623,4 @@ toggle-coverage-eco: eco-sources
 test-early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
 
-ci: test-model test-cone-twins test-function test-function-eco flow-ci checks test-early
+ci: test-model test-cone-twins test-cone-miter test-function test-function-eco flow-ci checks test-early
