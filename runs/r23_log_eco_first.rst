@@ -102,7 +102,11 @@ The patched RTL synthesizes to a netlist that differs from release 1.1's
 far from the change (139 of 640 encoder registers have other cones), since
 synthesis is deterministic but global. For lane 2's bit 66 of subchannel
 A, the 1.1 cone reads three data registers that the new one does not,
-whose terms cancel, so no internal point of the two cones matches. The
+whose terms cancel. Later measurement (``runs/r24_equiv_attempts.rst``,
+sections 3 and 5) found that about three quarters of the two cones' gate
+functions do match, and that inputs which cancel are common among the
+registers that the check proves too: the 12 registers differ from those
+in how far the two trees group their inputs otherwise. The
 project's equivalence proved the ECO netlist equal to the patched RTL, and
 the scan shift through all 32 chains (16,379 flops), the four-state reset
 check and the SLVT check passed on it. The item stays open as a tool limit

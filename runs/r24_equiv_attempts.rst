@@ -19,13 +19,15 @@ limit of the command. The project's equivalence (``make log-eco-checks``)
 proves the whole ECO netlist equal to the patched RTL, these registers
 included.
 
-The ECO keeps release 1.1's encoder, which computes each of these bits as a
-tree of XOR and full-adder cells in which three data registers are read
-twice and cancel. The patched RTL's synthesis, deterministic but global,
-builds 139 of the 640 encoder registers with other cones, although the
-change is confined to the error logs, and its trees for these 12 bits lack
-the three registers, so no internal point of the two trees matches (run
-r23).
+The ECO keeps release 1.1's encoder, whose parity bits are trees of XOR,
+XNOR, full-adder and AO32 cells with inverters, over 42 to 65 inputs. The patched RTL's
+synthesis, deterministic but global, builds the cones of all 128 parity
+registers of the encoder anew, although the change is confined to the
+error logs (section 4). It proves 116 of them. For the other 12, the two
+trees share about three quarters of their gates' functions (section 3) and
+group the remaining inputs otherwise. Proving such a pair of cones alone
+takes ABC's SAT solver 235,732 to 11,824,655 conflicts, against at most
+83,239 for each of the 116 (section 5).
 
 2 Attempts
 ==========
@@ -47,6 +49,8 @@ r24 with the command's version 1.6d, unless the table says otherwise.
     ``files.synth`` of a scratch copy of the configuration
 6   As configured, again, on commit fa11cf3, with the command       456 s   the same 12
     unchanged since attempt 4                                               undecided
+7   As configured, again, on commit cc88abb, with the command       426 s   the same 12
+    still unchanged                                                         undecided
 ==  ==============================================================  ======  ==================
 
 The whole sign-off run of ``make signoff`` in a clean checkout of commit
@@ -151,4 +155,54 @@ alone leaves the netlist as it was. No formulation of the patch can keep
 release 1.1's parity trees, and with them the points that the sign-off
 equivalence would match; of the 128 registers that move, it proves 116 and
 leaves the 12 of the table in section 2 undecided.
+
+5 The conflicts that the cones need
+===================================
+
+``make equiv-conflicts`` (``scripts/cone_miter.py``) measures how hard each
+parity register's proof is. For each of the 128 parity registers of the
+encoder it joins the register's cone in the ECO's netlist and in the
+patched RTL's synthesis into one miter, whose inputs are the register,
+memory and port outputs that the cones read, and lets ABC's SAT solver
+(``&sat``), which the sign-off equivalence runs too, prove the miter's
+output constant 0. A single proof runs with a limit of 40 million
+conflicts and 2,400 s. The script fails if a register is missing, if the
+solver finds an input on which the cones differ, if a proof stays open, or
+if it can't read the solver's report, and ``make test-cone-miter`` (in
+``make ci``) shows it failing on a tree that leaves out a register, on a
+proof cut off at one conflict and on an unreadable points line.
+
+The run below, on the commit that adds the target, read the ECO netlist of
+layout r24 (final DEF c2e8689770168d78) and the netlist of ``make
+eco-synth``. It took 12 minutes on 8 threads, and all 128 proofs held. The column ``alone`` gives the inputs that only the ECO's
+cone, or only the synthesis's, reads, whose terms therefore cancel in it.
+
+=========================================  ======  =======  ====  ===========
+Register                                   inputs  alone    AND   conflicts
+=========================================  ======  =======  ====  ===========
+``u_sub_a.g_encode[2]`` codeword[66]       62      3 / 0    604     2,476,560
+``u_sub_a.g_encode[2]`` codeword[74]       63      2 / 0    631     4,595,690
+``u_sub_a.g_encode[3]`` codeword[66]       62      0 / 0    598       619,980
+``u_sub_a.g_encode[3]`` codeword[67]       65      1 / 1    749    11,824,655
+``u_sub_a.g_encode[3]`` codeword[74]       63      0 / 0    625       235,732
+``u_sub_a.g_encode[3]`` codeword[75]       65      1 / 2    735     7,628,876
+``u_sub_b.g_encode[1]`` codeword[66]       60      2 / 1    579       736,004
+``u_sub_b.g_encode[1]`` codeword[74]       61      2 / 2    601     1,742,288
+``u_sub_b.g_encode[2]`` codeword[66]       61      2 / 0    586     3,769,196
+``u_sub_b.g_encode[2]`` codeword[74]       62      1 / 1    612     1,869,901
+``u_sub_b.g_encode[3]`` codeword[67]       65      1 / 0    769     1,950,010
+``u_sub_b.g_encode[3]`` codeword[75]       65      1 / 0    747     2,033,908
+=========================================  ======  =======  ====  ===========
+
+The 116 parity registers that the sign-off equivalence proves need at most
+83,239 conflicts each in the same run (``u_sub_b.g_encode[1]``
+codeword[76]), and all but four of them fewer than the check's 50,000. The
+12 that it leaves undecided need 235,732 to 11,824,655, about 5 to 236
+times its limit. Inputs that cancel do not set the two groups apart: two
+of the 12 have none, while 51 of the 116 have some, up to three on one
+side or four on the other. What sets them apart is how differently the two trees group
+their inputs, which no setting of the check reaches. The figures are those
+of single proofs, without the sweeping of internal points that the check
+does first, so they rank the registers rather than give the check's own
+count.
 
