@@ -539,6 +539,21 @@ equiv-conflicts: $(LOG_ECO_RESULTS)/6_final.odb $(ECO_NETLIST)
 	  --match '\.g_encode\[[0-9]+\]\.u_lane\.codeword\[(6[4-9]|7[0-9])\]$$' --models $(CELL_MODELS) $(MACRO_MODELS) \
 	  --work $(CONE_MITER_DIR) --conflicts $(CONE_CONFLICTS) --seconds 2400 --jobs $(THREADS)
 
+# The flow's DRC deck on every window of 10 um that holds the ECO's new cells
+# or rerouted wires, cut from the ECO's GDS and from release 1.1's: the
+# markers that the ECO adds (runs/release_1_2.rst, section 4)
+DRC_CLIPS_DIR  := $(ROOT)/build/analysis/drc_clips
+DRC_DECK       := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+.PHONY: drc-clips test-drc-clips
+drc-clips: $(LOG_ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+	rm -rf $(DRC_CLIPS_DIR)
+	mkdir -p $(DRC_CLIPS_DIR)
+	python3 $(ROOT)/scripts/compare_wires.py --start $(ECO_RESULTS)/6_final.def --final $(LOG_ECO_RESULTS)/6_final.def \
+	  --destroyed $(LOG_ECO_RESULTS)/changed_nets_final.txt --cells '^eco12_|\.log_overflow\$$' \
+	  --boxes $(DRC_CLIPS_DIR)/boxes.txt > $(DRC_CLIPS_DIR)/wires.txt
+	python3 $(ROOT)/scripts/drc_clips.py --base $(ECO_RESULTS)/6_final.gds --eco $(LOG_ECO_RESULTS)/6_final.gds \
+	  --targets $(DRC_CLIPS_DIR)/boxes.txt --deck $(DRC_DECK) --work $(DRC_CLIPS_DIR) --jobs 6
+
 # Release 1.1's RTL synthesized by the frozen script under small changes of
 # the error log (tests/cases/synth_perturb), and the ECO's patched RTL, each
 # held to the base synthesis: the same bytes, or the encoder registers whose
@@ -588,6 +603,24 @@ test-cone-miter:
 	  --work $(ROOT)/build/test_cone_miter/limit
 	! $(CONE_MITER) --synth $(CONE_CASES)/synth.v --points $(CONE_CASES)/points_bad.txt --work $(ROOT)/build/test_cone_miter/points
 
+# The clip DRC on small layouts: a legal added wire passes, and so does a
+# narrow one where the base has one too; a wire too narrow for M2, a bad
+# targets line and a deck that can't run must fail
+DRC_CASES := $(ROOT)/build/test_drc_clips
+DRC_CLIPS  = python3 $(ROOT)/scripts/drc_clips.py --base $(DRC_CASES)/base.gds
+test-drc-clips:
+	rm -rf $(DRC_CASES)
+	python3 $(ROOT)/tests/cases/drc_clips/make_layouts.py $(DRC_CASES)
+	$(DRC_CLIPS) --eco $(DRC_CASES)/eco.gds --targets $(DRC_CASES)/targets.txt --deck $(DRC_DECK) --work $(DRC_CASES)/good
+	! $(DRC_CLIPS) --eco $(DRC_CASES)/eco_bad.gds --targets $(DRC_CASES)/targets.txt --deck $(DRC_DECK) --work $(DRC_CASES)/bad
+	python3 $(ROOT)/scripts/drc_clips.py --base $(DRC_CASES)/base_narrow.gds --eco $(DRC_CASES)/eco_bad.gds \
+	  --targets $(DRC_CASES)/targets.txt --deck $(DRC_DECK) --work $(DRC_CASES)/kind | tee $(DRC_CASES)/kind.txt
+	grep -q '^drc_clips: 1 new under M2.W.1, a rule that the base breaks too' $(DRC_CASES)/kind.txt
+	! $(DRC_CLIPS) --eco $(DRC_CASES)/eco.gds --targets $(DRC_CASES)/targets_bad.txt --deck $(DRC_DECK) \
+	  --work $(DRC_CASES)/targets
+	! $(DRC_CLIPS) --eco $(DRC_CASES)/eco.gds --targets $(DRC_CASES)/targets.txt --deck $(DRC_CASES)/missing.lydrc \
+	  --work $(DRC_CASES)/deck
+
 versions:
 	@$(TOOL_VERSIONS)
 
@@ -623,4 +656,4 @@ toggle-coverage-eco: eco-sources
 test-early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
 
-ci: test-model test-cone-twins test-cone-miter test-function test-function-eco flow-ci checks test-early
+ci: test-model test-cone-twins test-cone-miter test-drc-clips test-function test-function-eco flow-ci checks test-early
