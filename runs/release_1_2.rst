@@ -162,6 +162,34 @@ x, um       y of the windows never drawn, um
 170         40
 ==========  ===========================================================
 
+After the release, ``make drc-clips`` (``scripts/drc_clips.py``) ran the
+flow's KLayout deck on all 76 of these windows, each cut with 2 um around
+it from the ECO's GDS and from release 1.1's, and compared the markers that
+touch each window. The run below is that of the commit that adds the
+target (34 minutes, six clips at a time). No marker is new under a rule
+that release 1.1's clips of the same windows do not break. The new ones
+all fall under the two run-length rules of wires on adjacent tracks, which
+the router does not know and which release 1.1's clips break over 1,800
+times:
+
+.. code-block:: text
+
+   drc_clips: 22 new markers, 20 gone, in 76 of 76 windows
+   drc_clips: markers of the base by rule: M4.S.5 1418, M5.S.5 403, ACTIVE.LUP.1 52,
+              GATE.S.1 44, M4.S.3 17, M4.S.4 7
+   drc_clips: 18 new under M4.S.5, a rule that the base breaks too
+   drc_clips: 4 new under M5.S.5, a rule that the base breaks too
+   drc_clips: PASS
+
+Of the 26 windows that no draw reached, three changed: x = 70 um, y = 30
+um gained four markers and lost two, x = 150 um, y = 50 um gained two,
+and x = 50 um, y = 40 um lost two. This compares the ECO with release 1.1
+and does not judge the windows on their own, since release 1.1's draws
+never reached them either. ``make test-drc-clips`` (in ``make ci``) shows
+the script passing a legal added wire and a narrow wire where the base
+has one too, and failing on a wire too narrow for M2, on a bad targets
+line and on a deck that can't run.
+
 5 Not checked
 =============
 
