@@ -5,6 +5,7 @@
 ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/layout_1100.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/reports.mk
 include $(ROOT)/tools/sim.mk
@@ -17,27 +18,40 @@ THREADS := 8
 BUILD   ?= $(ROOT)/build/flow
 OUTLINE ?= $(ROOT)/flow/outline.mk
 
+# The flow's settings, and the names of its variants: the flow up to the
+# final stage, and the ECO stage's final layout. The 1,100 MHz grade sets
+# its own (see Release 1.3 below).
+FLOW_CONFIG ?= $(ROOT)/flow/config.mk
+FLOW_NAME   ?= base
+FINAL_NAME  ?= eco
+FUNC_SDC    ?= $(ROOT)/constraints/$(TOP)_func.sdc
+SHIFT_SDC   := $(ROOT)/constraints/$(TOP)_shift.sdc
+
 RTL ?= $(ROOT)/rtl/ecc_pkg.sv \
        $(filter-out $(ROOT)/rtl/ecc_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 
 SYNTH_DIR   := $(BUILD)/synth
 NETLIST     := $(SYNTH_DIR)/$(TOP).synth.v
 STAMPS      := $(BUILD)/stamps
-RESULTS     := $(BUILD)/results/asap7/$(TOP)/base
-LOGS        := $(BUILD)/logs/asap7/$(TOP)/base
-REPORTS     := $(BUILD)/reports/asap7/$(TOP)/base
-FLOW_SDC    := $(ROOT)/constraints/buddleia_ecc_flow.sdc
+RESULTS     := $(BUILD)/results/asap7/$(TOP)/$(FLOW_NAME)
+LOGS        := $(BUILD)/logs/asap7/$(TOP)/$(FLOW_NAME)
+REPORTS     := $(BUILD)/reports/asap7/$(TOP)/$(FLOW_NAME)
+FLOW_SDC    ?= $(ROOT)/constraints/buddleia_ecc_flow.sdc
 
-FLOORPLAN_INPUTS := $(FLOW_SDC) $(OUTLINE) $(ROOT)/tools/layout_settings.tcl $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl floorplan.tcl io.tcl pdn.tcl scan_replace.tcl)
-PLACE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl unit_guides.tcl scan_stitch.tcl)
-CTS_INPUTS       := $(ROOT)/tools/tools.mk $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl cts_prepare.tcl cts_repair.tcl)
-GRT_INPUTS       := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl global_route.tcl)
-ROUTE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl)
-FINAL_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl final_report.tcl)
-ECO_INPUTS       := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl eco.tcl)
+# A variant's own settings file joins every stage's inputs.
+VARIANT_INPUTS ?=
+VARIANT_CONFIG := $(filter-out $(ROOT)/flow/config.mk,$(FLOW_CONFIG)) $(VARIANT_INPUTS)
+
+FLOORPLAN_INPUTS := $(FLOW_SDC) $(OUTLINE) $(ROOT)/tools/layout_settings.tcl $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl floorplan.tcl io.tcl pdn.tcl scan_replace.tcl) $(VARIANT_CONFIG)
+PLACE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl unit_guides.tcl scan_stitch.tcl) $(VARIANT_CONFIG)
+CTS_INPUTS       := $(ROOT)/tools/tools.mk $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl cts_prepare.tcl cts_repair.tcl) $(VARIANT_CONFIG)
+GRT_INPUTS       := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl global_route.tcl) $(VARIANT_CONFIG)
+ROUTE_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl) $(VARIANT_CONFIG)
+FINAL_INPUTS     := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl final_report.tcl) $(VARIANT_CONFIG)
+ECO_INPUTS       := $(addprefix $(ROOT)/flow/,config.mk parasitics.tcl eco.tcl) $(VARIANT_CONFIG)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_NAME) \
          OPENROAD_EXE=$(LAYOUT_TOOL) SYNTH_NETLIST=$(NETLIST) OUTLINE=$(OUTLINE) \
          $(LAYOUT_SETTINGS)
 
@@ -171,7 +185,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 # ECO_SPEF_DIR may name a sign-off run's parasitics of the base layout
 # (make eco ECO_SPEF_DIR=build/signoff/backend/parasitics). Without it the
 # routed wires are extracted in the ECO session.
-ECO_RESULTS  := $(BUILD)/results/asap7/$(TOP)/eco
+ECO_RESULTS  := $(BUILD)/results/asap7/$(TOP)/$(FINAL_NAME)
 ECO_SPEF_DIR ?=
 
 eco: $(ECO_RESULTS)/6_final.odb
@@ -179,7 +193,7 @@ eco: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.odb: $(STAMPS)/eco.sha
 	ECO_RESULTS=$(ECO_RESULTS) ECO_SPEF_DIR=$(or $(ECO_SPEF_DIR),none) \
 	  $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(FINAL_NAME) do-6_report do-gds
 
 # ============================================================================
 # Release 1.2: error log ECO on the routed database of release 1.1
@@ -317,6 +331,33 @@ log-eco-repair-signoff:
 	  --out build/signoff/$(ECO_VARIANT)_repair
 
 # ============================================================================
+# Release 1.3: the 1,100 MHz grade
+# ============================================================================
+
+# The grade runs this Makefile again in a build folder of its own, on the
+# patched RTL of release 1.2 (build/log_overflow/src), with the grade's
+# constraints and flow settings, its own variants (1100 up to the final
+# stage, 1100_eco for the ECO stage's final layout) and the same outline.
+# Any target of this file runs so as grade-TARGET: make grade-place,
+# make grade-eco, make grade-handoff, make grade-timing STAGE=3_place.
+GRADE_DIR     := $(ROOT)/build/flow_1100
+GRADE_RESULTS := $(GRADE_DIR)/results/asap7/$(TOP)/1100_eco
+GRADE_VARS     = BUILD=$(GRADE_DIR) FLOW_CONFIG=$(ROOT)/flow/config_1100.mk FLOW_NAME=1100 FINAL_NAME=1100_eco \
+                 FLOW_SDC=$(ROOT)/constraints/$(TOP)_1100_flow.sdc FUNC_SDC=$(ROOT)/constraints/$(TOP)_1100_func.sdc \
+                 VARIANT_INPUTS="$(ROOT)/tools/layout_1100.mk $(ROOT)/flow/unit_guides_1100.tcl" \
+                 RTL="$(ECO_RTL)" ANALYSIS_DIR=$(ROOT)/build/analysis_1100 VIEWS_BASE=$(ROOT)/build/views_1_1
+GRADE_CHECKS  := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(GRADE_RESULTS)/6_final.odb \
+                 CHECK_DIR=$(ROOT)/build/checks_1100 SLVT_INPUT=$(GRADE_RESULTS)/6_final.def XCHECK_DESIGN=netlist
+GRADE_CONFIG  := $(ROOT)/signoff/$(TOP)_1100.toml
+
+grade-%: eco-sources
+	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+.PHONY: grade-final-checks
+grade-final-checks: eco-sources
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_CHECKS) checks
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -332,10 +373,10 @@ log-eco-repair-signoff:
 # flow's own folders are only read.
 # LAYOUT names the flow variant that the views come from: eco for release
 # 1.1, or the ECO's own variant (make handoff LAYOUT=log_overflow).
-LAYOUT         ?= eco
+LAYOUT         ?= $(FINAL_NAME)
 LAYOUT_RESULTS := $(BUILD)/results/asap7/$(TOP)/$(LAYOUT)
 LAYOUT_SUFFIX  := $(if $(filter eco,$(LAYOUT)),,_$(LAYOUT))
-LAYOUT_SCAN    := $(if $(filter eco,$(LAYOUT)),$(REPORTS),$(LAYOUT_RESULTS))/scan_chains.txt
+LAYOUT_SCAN    := $(if $(filter $(FINAL_NAME),$(LAYOUT)),$(REPORTS),$(LAYOUT_RESULTS))/scan_chains.txt
 HANDOFF    := $(ROOT)/build/handoff$(LAYOUT_SUFFIX)
 VIEW_WORK  := $(ROOT)/build/views$(LAYOUT_SUFFIX)
 VIEW_SDC   := $(VIEW_WORK)/$(TOP)_views.sdc
@@ -356,7 +397,7 @@ $(HANDOFF)/$(TOP)_slow.spef: $(LAYOUT_RESULTS)/6_final.odb $(ROOT)/flow/extract.
 $(HANDOFF)/$(TOP)_fast.spef: $(HANDOFF)/$(TOP)_slow.spef
 	cp $< $@
 
-$(VIEW_SDC): $(ROOT)/constraints/$(TOP)_func.sdc
+$(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -383,9 +424,11 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(LAYOUT_RESULTS)/6_final.odb
 
 # Each mode's constraints, written back from a session on the final layout
 # so that they stand without the project's helper script
-$(HANDOFF)/$(TOP)_%.sdc: $(ROOT)/constraints/$(TOP)_%.sdc $(HANDOFF)/$(TOP)_slow.spef $(ROOT)/flow/handoff_sdc.tcl
+$(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC)
+$(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC)
+$(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow.spef $(ROOT)/flow/handoff_sdc.tcl
 	VIEW_MODE_SDC=$< VIEW_SPEF=$(HANDOFF)/$(TOP)_slow.spef VIEW_OUT_SDC=$@ \
-	  $(call view_run,$(ROOT)/flow/handoff_sdc.tcl,sdc_$*)
+	  $(call view_run,$(ROOT)/flow/handoff_sdc.tcl,sdc_$(patsubst $(TOP)_%.sdc,%,$(@F)))
 
 # The LEF against the final DEF, both Liberty views against the netlist's
 # ports, and the slow view's port figures against a flat timing of the
@@ -397,11 +440,11 @@ views-check: handoff
 	@rm -f $(VIEW_TIMING)
 	@status=0; \
 	VIEW_NETLIST=$(HANDOFF)/$(TOP).v VIEW_SPEF=$(HANDOFF)/$(TOP)_slow.spef VIEW_TIMING=$(VIEW_TIMING) \
-	VIEW_TIMING_SDC=$(ROOT)/constraints/$(TOP)_func.sdc VIEW_PORTS="$(VIEW_PORTS)" \
+	VIEW_TIMING_SDC=$(FUNC_SDC) VIEW_PORTS="$(VIEW_PORTS)" \
 	  $(call view_run,$(ROOT)/scripts/views_timing.tcl,views_timing) || status=1; \
 	python3 $(ROOT)/scripts/check_views.py --lef $(HANDOFF)/$(TOP).lef --def $(LAYOUT_RESULTS)/6_final.def \
 	  --netlist $(HANDOFF)/$(TOP).v --slow $(HANDOFF)/$(TOP)_slow.lib --fast $(HANDOFF)/$(TOP)_fast.lib \
-	  --sdc $(ROOT)/constraints/$(TOP)_func.sdc --timing $(VIEW_TIMING) || status=1; \
+	  --sdc $(FUNC_SDC) --timing $(VIEW_TIMING) || status=1; \
 	exit $$status
 
 # A new set of views against a base release that a parent has placed and
@@ -417,7 +460,7 @@ views-compare: $(VIEW_SDC)
 	@rm -f $(VIEW_COMPARE) $(VIEW_WORK)/compare_figures.tsv $(VIEW_WORK)/insertion_*.txt
 	@status=0; \
 	python3 $(ROOT)/scripts/compare_views.py --base $(VIEWS_BASE) --new $(VIEWS_NEW) \
-	  --sdc $(ROOT)/constraints/$(TOP)_func.sdc --figures $(VIEW_WORK)/compare_figures.tsv \
+	  --sdc $(FUNC_SDC) --figures $(VIEW_WORK)/compare_figures.tsv \
 	  > $(VIEW_COMPARE) || status=1; \
 	for run in base:$(VIEWS_BASE) new:$(VIEWS_NEW); do \
 	  views=$${run%%:*}; folder=$${run#*:}; \
@@ -475,14 +518,14 @@ MODE           ?= func
 TIMING_CORNER  ?= slow
 TIMING_VARIANT ?= base
 timing: $(BUILD)/results/asap7/$(TOP)/$(TIMING_VARIANT)/$(STAGE).odb
-	REPORT_STAGE=$(STAGE) REPORT_SDC=$(ROOT)/constraints/$(TOP)_$(MODE).sdc REPORT_CORNER=$(TIMING_CORNER) \
+	REPORT_STAGE=$(STAGE) REPORT_SDC=$(if $(filter func,$(MODE)),$(FUNC_SDC),$(ROOT)/constraints/$(TOP)_$(MODE).sdc) REPORT_CORNER=$(TIMING_CORNER) \
 	  $(ORFS) FLOW_VARIANT=$(TIMING_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=timing_$(STAGE)_$(MODE)_$(TIMING_CORNER)
 
 # Clock skew and insertion delay at the registers of the final layout
 clock-report: $(LAYOUT_RESULTS)/6_final.odb
 	for corner in slow fast; do \
-	  CLOCK_SDC=$(ROOT)/constraints/$(TOP)_func.sdc $(ORFS) FLOW_VARIANT=$(LAYOUT) CORNERS=$$corner \
+	  CLOCK_SDC=$(FUNC_SDC) $(ORFS) FLOW_VARIANT=$(LAYOUT) CORNERS=$$corner \
 	    run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
 	done
 

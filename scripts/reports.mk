@@ -5,8 +5,8 @@
 # This file is read before the Makefile sets its stage variables, so these
 # appear only in recipes and recursive variables, never in a target line.
 
-ANALYSIS_DIR = $(ROOT)/build/analysis
-SIZE_STAGES  = base/2_floorplan base/3_place base/4_cts base/5_1_grt base/5_route eco/6_final
+ANALYSIS_DIR ?= $(ROOT)/build/analysis
+SIZE_STAGES   = $(addprefix $(FLOW_NAME)/,2_floorplan 3_place 4_cts 5_1_grt 5_route) $(FINAL_NAME)/6_final
 
 .PHONY: size-report worst-paths power-breakdown port-hold
 
@@ -33,9 +33,9 @@ size-report:
 # One session a corner, so that each sees its own libraries alone, with the
 # hand-off parasitics, which are those of the sign-off timing. Logs stay out
 # of the flow's folders.
-worst_paths_run = PATHS_SDC=$(ROOT)/constraints/$(TOP)_func.sdc PATHS_FILE=$(ANALYSIS_DIR)/worst_paths.txt \
+worst_paths_run = PATHS_SDC=$(FUNC_SDC) PATHS_FILE=$(ANALYSIS_DIR)/worst_paths.txt \
   PATHS_SPEF=$(HANDOFF)/$(TOP)_$(1).spef \
-  $(ORFS) FLOW_VARIANT=eco CORNERS=$(1) NUM_CORES=4 LOG_DIR=$(ANALYSIS_DIR)/logs \
+  $(ORFS) FLOW_VARIANT=$(FINAL_NAME) CORNERS=$(1) NUM_CORES=4 LOG_DIR=$(ANALYSIS_DIR)/logs \
   REPORTS_DIR=$(ANALYSIS_DIR)/logs OBJECTS_DIR=$(ANALYSIS_DIR)/logs \
   run RUN_SCRIPT=$(ROOT)/scripts/worst_paths.tcl RUN_LOG_NAME_STEM=worst_paths_$(1)
 
@@ -69,9 +69,9 @@ power-breakdown:
 # ============================================================================
 
 # One session a corner with the hand-off parasitics, as for the worst paths
-port_hold_run = PORT_HOLD_SDC=$(ROOT)/constraints/$(TOP)_func.sdc PORT_HOLD_FILE=$(ANALYSIS_DIR)/port_hold.txt \
+port_hold_run = PORT_HOLD_SDC=$(FUNC_SDC) PORT_HOLD_FILE=$(ANALYSIS_DIR)/port_hold.txt \
   PORT_HOLD_SPEF=$(HANDOFF)/$(TOP)_$(1).spef \
-  $(ORFS) FLOW_VARIANT=eco CORNERS=$(1) NUM_CORES=4 LOG_DIR=$(ANALYSIS_DIR)/logs \
+  $(ORFS) FLOW_VARIANT=$(FINAL_NAME) CORNERS=$(1) NUM_CORES=4 LOG_DIR=$(ANALYSIS_DIR)/logs \
   REPORTS_DIR=$(ANALYSIS_DIR)/logs OBJECTS_DIR=$(ANALYSIS_DIR)/logs \
   run RUN_SCRIPT=$(ROOT)/scripts/port_hold.tcl RUN_LOG_NAME_STEM=port_hold_$(1)
 

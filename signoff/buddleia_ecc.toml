@@ -2,7 +2,8 @@
 # buddleia_ecc.toml   sign-off configuration of the flat block
 # ============================================================================
 
-include  = ["signoff/buddleia_ecc.limits.toml", "signoff/buddleia_ecc_block.toml"]
+include  = ["signoff/buddleia_ecc.limits.toml", "signoff/buddleia_ecc_block.toml",
+            "signoff/buddleia_ecc_modes.toml"]
 design   = "design.json"
 patience = 3
 

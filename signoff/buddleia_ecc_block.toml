@@ -1,18 +1,6 @@
 # ============================================================================
-# buddleia_ecc_block.toml   modes, macros, ports and crossings of the block
+# buddleia_ecc_block.toml   macros, ports and crossings of the block
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/buddleia_ecc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/buddleia_ecc_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros

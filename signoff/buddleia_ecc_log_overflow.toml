@@ -2,7 +2,8 @@
 # buddleia_ecc_log_overflow.toml   sign-off of the error log ECO
 # ============================================================================
 
-include  = ["signoff/buddleia_ecc.limits.toml", "signoff/buddleia_ecc_block.toml"]
+include  = ["signoff/buddleia_ecc.limits.toml", "signoff/buddleia_ecc_block.toml",
+            "signoff/buddleia_ecc_modes.toml"]
 name     = "buddleia_ecc-log_overflow"
 design   = "eco/design.json"
 patience = 3
