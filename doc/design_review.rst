@@ -6,6 +6,9 @@
 Buddleia-ECC design review
 ==========================
 
+1 Block
+=======
+
 The plan was reviewed against the requirements before design work, and again where later work
 changed it. The table below gives each fault found and the run that covers it. The testbench
 runs are named as in the specification, section 11, and pass in both builds.
@@ -102,3 +105,42 @@ runs are named as in the specification, section 11, and pass in both builds.
      - ``clk_reg`` withdraws its request when it captures the acknowledge and holds ``reg_ack``
        until ``reg_req`` falls. The core starts no access for 63 cycles after its reset.
      - resets run, registers run
+
+2 The 1,100 MHz grade
+=====================
+
+The plan of the 1,100 MHz grade (release 1.3, 909 ps on release 1.1's die and pins) was
+reviewed before its layout runs. The table below gives each fault found and the test or run
+that covers it. None of these tests and runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 45
+
+   * - ID
+     - Failing case
+     - Covered by
+   * - D1
+     - Run r22 itself entered detailed routing with 32 gcell edges over their adjusted capacity,
+       so a rule of no overflow at global routing would block the grade.
+     - the grade's global-route record, which gives its count beside r22's 32
+   * - D2
+     - The lock has grown by the grade's limits and the two ECO patches, and fails a checkout of
+       release 1.1's or 1.2's commit.
+     - ``make signoff`` at the commit of release 1.3, which rebuilds r22 and r24 with their final
+       DEFs unchanged
+   * - D3
+     - A sign-off run at 941 ps does not show the insertion delay to which the parent balanced
+       the block.
+     - the grade's views at 941 ps compared with release 1.1's, or the integration datasheet's
+       account of what the parent must re-time
+   * - D4
+     - Run r22 lacks the error log logic that the patch changes, whose paths sit near -1 ps at
+       909 ps.
+     - the timing budget re-timed on r24 for the error log's class of paths
+   * - D5
+     - The plan gave no end state for a target that the grade misses.
+     - the fallback run and its records: a target missed after three different attempts stays
+       in ``signoff/pending`` with its best figure, ``make signoff`` ends with ``SIGNOFF OPEN``
+       on ``buddleia_ecc_1100`` with that row alone, and the ``--release`` run and its
+       ``SIGNOFF FAIL`` are recorded

@@ -234,3 +234,47 @@ As in r13: LVS traced metal and vias to the cells' pins without device
 extraction, and power and drop rest on the memories' typical-only views.
 The release run and the recorded run draw the same 75 DRC windows; the
 seeds of section 4 add others.
+
+6 Changes and later rebuilds
+============================
+
+Release 1.1 gates the read pipeline, which loaded every cycle in release
+1.0, and holds the expected queues to the outer edges, so that the return
+FIFOs settle by the fabric pins. Hold is padded only behind the clock tree
+and after routing, and the placer no longer buffers nets on its own. Against
+release 1.0 (run r13), the standard-cell power falls from 30.49 to 20.61 mW
+and the placed cells from 61,287 to 57,019. The specification derives the
+changes, runs r14 to r22 led to them, and the power breakdown of r13 gives
+the figures that they act on.
+
+The die is 213.786 x 164.430 um (35,153 um2, 1.3 times as wide as tall), and
+the core 209.466 x 160.110 um. The outline was frozen with the RTL of release
+1.0 and is kept. The netlist of release 1.1 fills it to 48.16% on the
+floorplan.
+
+The sign-off runs of release 1.2 rebuilt r22 in clean checkouts of later
+commits, as the first stage of ``make signoff``. Each rebuilt final DEF
+equals that of r22 (42b5c2c31f274f50), and the verdicts on release 1.1's
+layout are given below. The times are those of the whole target, the ECO's
+layout included.
+
+==========  =================================  ======  ====================================
+Commit      Run                                Time    Verdict on r22
+==========  =================================  ======  ====================================
+f2092a3     ``make signoff                     95 min  ``SIGNOFF PASS``, 28 passed
+            SIGNOFF_ARGS=--record``
+34e4021     ``make signoff``                   84 min  ``SIGNOFF PASS``, 29 passed, record
+                                                       check 21 of 21
+098f6ce     ``make signoff``                   85 min  ``SIGNOFF PASS``, 29 passed, record
+                                                       check 21 of 21
+==========  =================================  ======  ====================================
+
+In each of these runs the own checks and both views checks passed. The
+record of release 1.2 gives the ECO's side.
+
+The sign-off command's lock has grown since commit 59d762d. It now also
+holds the limits of the 1,100 MHz grade and the two ECO patches
+(``eco/rtl.patch`` and ``eco/bench.patch``), so a checkout of 59d762d, or of
+b4c66c1 that built r22, passes the lock check only against the lock as it
+stood at that commit. ``make signoff`` at the commit of release 1.3 rebuilds
+the layouts of r22 and r24, and must find their final DEFs unchanged.

@@ -195,4 +195,82 @@ line and on a deck that can't run.
 
 As in release 1.1: LVS traced metal and vias to the cells' pins without
 device extraction, and power and drop rest on the memories' typical-only
-views. Toggle coverage was not measured on the patched RTL.
+views. Toggle coverage was not measured on the patched RTL at the release
+(section 6 gives the later run).
+
+6 Rebuilds and checks after the release
+=======================================
+
+The ECO changes the error log of both subchannels. LOG_STATUS gains an
+overflow bit, and a line that meets a clearing write is logged where release
+1.1 lost it. Runs r23 and r24 record the ECO's layout runs.
+
+The sign-off equivalence leaves 12 encoder parity registers undecided at its
+fixed conflict limit, because the patched RTL's synthesis regroups their XOR
+trees far from the change, and the ECO keeps release 1.1's trees. Proved
+alone, the two cones of each of these registers need 235,732 to 11,824,655
+conflicts of ABC's SAT solver, while each of the 116 parity registers that
+the check proves needs at most 83,239 (``make equiv-conflicts``, section 5 of
+the attempts at r24's equivalence item). The project's own equivalence
+proves the whole ECO netlist equal to the patched RTL and stands in for that
+item. Release 1.2 is therefore not signed off, and release 1.1 stays the
+signed-off release.
+
+Four more attempts at the equivalence item failed alike after the release,
+the last on commit cc88abb (attempts 4 to 7 of the same record). ``make
+equiv-cones`` measured the route of rebuilding the 12 cones in the ECO: 247
+cells added and 135 removed, against the ECO's bounds of 100 and 40. ``make
+synth-perturb`` shows why no formulation of the RTL patch avoids the item.
+Any change of the error log's logic, down to one bit of LOG_STATUS, makes the
+synthesis rebuild the cones of all 128 parity registers of the encoder, while
+a rename alone gives release 1.1's netlist byte for byte.
+
+Also after the release, at commit 34e4021, the ECO's scripts gained repair
+rounds for the paths that the edit changes (section 12.3 of the
+specification). ``make log-eco-repair-test`` tries them on raised margins
+(run r25). On the flow's margins they need no round and rebuild r24's final
+DEF unchanged.
+
+``make signoff`` in clean checkouts of two later commits rebuilt the final
+DEFs of r22 and r24 unchanged (42b5c2c31f274f50 and c2e8689770168d78) and
+ended as the release run did, with the verdicts below.
+
+==========  ======  ====================================  ==========================================
+Commit      Time    Release 1.1's layout                  ECO
+==========  ======  ====================================  ==========================================
+34e4021     84 min  ``SIGNOFF PASS``, 29 passed, record   ``SIGNOFF OPEN``, 29 passed, open: equiv,
+                    check 21 of 21                        record check 22 of 22
+098f6ce     85 min  ``SIGNOFF PASS``, 29 passed, record   ``SIGNOFF OPEN``, 29 passed, open: equiv,
+                    check 21 of 21                        record check 22 of 22
+==========  ======  ====================================  ==========================================
+
+The own checks and both views checks passed in each. In the checkout of
+098f6ce, the sign-off equivalence left the same 12 registers undecided
+(906 s), and ``make equiv-cones`` gave the figures above again.
+
+CI, which also runs the ECO's function groups on the patched copy, passed
+on the commits below from an empty build folder and an empty home.
+
+==========  ======  ==============================================
+Commit      Time    Note
+==========  ======  ==============================================
+2984e27     10 min
+34e4021     11 min
+fa11cf3     12 min
+056a347     11 min
+4ec4a81     11 min
+55ad9c2     12 min
+a8107fd     10 min  with the cone miter and window DRC cases
+==========  ======  ==============================================
+
+``make toggle-coverage-eco`` measured the toggle coverage of the patched RTL
+and bench at commit e139417: 50,960 of 51,206 rises and falls (99.5%).
+Release 1.1's RTL gives 50,958 of 51,204.
+
+The sign-off command's lock has grown since commit 2ec7d93. It now also
+holds the limits of the 1,100 MHz grade and the two ECO patches
+(``eco/rtl.patch`` and ``eco/bench.patch``), so a checkout of 2ec7d93, or of
+f2092a3 that made the recorded run, passes the lock check only against the
+lock as it stood at that commit. ``make signoff`` at the commit of release
+1.3 rebuilds the layouts of r22 and r24, and must find their final DEFs
+unchanged.
