@@ -8,6 +8,7 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/layout_1100.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/reports.mk
+include $(ROOT)/scripts/budget.mk
 include $(ROOT)/tools/sim.mk
 include $(ROOT)/tools/coverage.mk
 
@@ -25,7 +26,7 @@ FLOW_CONFIG ?= $(ROOT)/flow/config.mk
 FLOW_NAME   ?= base
 FINAL_NAME  ?= eco
 FUNC_SDC    ?= $(ROOT)/constraints/$(TOP)_func.sdc
-SHIFT_SDC   := $(ROOT)/constraints/$(TOP)_shift.sdc
+SHIFT_SDC   ?= $(ROOT)/constraints/$(TOP)_shift.sdc
 
 RTL ?= $(ROOT)/rtl/ecc_pkg.sv \
        $(filter-out $(ROOT)/rtl/ecc_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
@@ -344,8 +345,9 @@ GRADE_DIR     := $(ROOT)/build/flow_1100
 GRADE_RESULTS := $(GRADE_DIR)/results/asap7/$(TOP)/1100_eco
 GRADE_VARS     = BUILD=$(GRADE_DIR) FLOW_CONFIG=$(ROOT)/flow/config_1100.mk FLOW_NAME=1100 FINAL_NAME=1100_eco \
                  FLOW_SDC=$(ROOT)/constraints/$(TOP)_1100_flow.sdc FUNC_SDC=$(ROOT)/constraints/$(TOP)_1100_func.sdc \
+                 SHIFT_SDC=$(ROOT)/constraints/$(TOP)_1100_shift.sdc \
                  VARIANT_INPUTS="$(ROOT)/tools/layout_1100.mk $(ROOT)/flow/unit_guides_1100.tcl" \
-                 RTL="$(ECO_RTL)" ANALYSIS_DIR=$(ROOT)/build/analysis_1100 VIEWS_BASE=$(ROOT)/build/views_1_1
+                 RTL="$(ECO_RTL)" ANALYSIS_DIR=$(ROOT)/build/analysis_1100 VIEWS_BASE=$(ROOT)/build/handoff
 GRADE_CHECKS  := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(GRADE_RESULTS)/6_final.odb \
                  CHECK_DIR=$(ROOT)/build/checks_1100 SLVT_INPUT=$(GRADE_RESULTS)/6_final.def XCHECK_DESIGN=netlist
 GRADE_CONFIG  := $(ROOT)/signoff/$(TOP)_1100.toml
@@ -427,7 +429,7 @@ $(HANDOFF)/$(TOP)_scan_chains.txt: $(LAYOUT_RESULTS)/6_final.odb
 $(HANDOFF)/$(TOP)_func.sdc: $(FUNC_SDC)
 $(HANDOFF)/$(TOP)_shift.sdc: $(SHIFT_SDC)
 $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow.spef $(ROOT)/flow/handoff_sdc.tcl
-	VIEW_MODE_SDC=$< VIEW_SPEF=$(HANDOFF)/$(TOP)_slow.spef VIEW_OUT_SDC=$@ \
+	VIEW_MODE_SDC=$(if $(filter %_func.sdc,$@),$(FUNC_SDC),$(SHIFT_SDC)) VIEW_SPEF=$(HANDOFF)/$(TOP)_slow.spef VIEW_OUT_SDC=$@ \
 	  $(call view_run,$(ROOT)/flow/handoff_sdc.tcl,sdc_$(patsubst $(TOP)_%.sdc,%,$(@F)))
 
 # The LEF against the final DEF, both Liberty views against the netlist's
@@ -529,13 +531,17 @@ clock-report: $(LAYOUT_RESULTS)/6_final.odb
 	    run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner || exit 1; \
 	done
 
-# Every stage from the checkout to the GDS, both ECOs included, then the
-# sign-off command on release 1.1's layout and on the error log ECO, the
-# project's own checks on both layouts (the ECO's equivalence against the
-# patched RTL), and the hand-off views of both with their check. Each part
-# runs, and the target fails if any of them failed. SIGNOFF_ARGS passes
-# options to the command: --record writes the runs' figures to
-# runs/signoff.csv, to be committed.
+# Every stage from the checkout to the GDS of release 1.1, its error log
+# ECO (release 1.2) and the 1,100 MHz grade (release 1.3), then the sign-off
+# command on each of the three layouts, the project's own checks on each
+# (the ECO's and the grade's equivalence against the patched RTL), and the
+# hand-off views of each with their check, and the grade's views compared
+# with release 1.1's, whose LEF they must equal byte for byte (views-compare
+# leaves its list in build/views_1100_eco/compare.txt). The final DEFs of releases 1.1
+# and 1.2 must equal those of runs r22 and r24 (runs/layouts.sha256, written
+# by sha256sum on them). Each part runs, and the target fails if any of
+# them failed. SIGNOFF_ARGS passes options to the command: --record writes
+# the runs' figures to runs/signoff.csv, to be committed.
 SIGNOFF_OUT  := $(ROOT)/build/signoff/full
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -545,17 +551,26 @@ LOG_ECO_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=log-eco CHECK_ODB=$(LOG_ECO_RE
                   XCHECK_DESIGN=netlist EQUIV_RTL="$(ECO_RTL)" SYNTH_STAGES=$(ECO_SYNTH)/stages \
                   SCAN_RECORD=$(LOG_ECO_RESULTS)/scan_chains.txt
 ECO_CONFIG   := $(ROOT)/signoff/$(TOP)_$(ECO_VARIANT).toml
-signoff: eco log-eco
+signoff: eco log-eco grade-eco
 	@status=0; \
+	(cd $(ROOT) && sha256sum -c runs/layouts.sha256) || { echo "signoff: a final DEF of r22 or r24 changed"; status=1; }; \
 	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	(cd $(ROOT) && signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)_$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
+	(cd $(ROOT) && signoff run $(GRADE_CONFIG) --out $(SIGNOFF_OUT)_1100 -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report LAYOUT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory grade-clock-report || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory grade-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) checks || status=1; \
 	$(MAKE) --no-print-directory $(LOG_ECO_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory grade-final-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory views-check LAYOUT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) --no-print-directory grade-views-check || status=1; \
+	cmp $(ROOT)/build/handoff/$(TOP).lef $(ROOT)/build/handoff_1100_eco/$(TOP).lef || \
+	  { echo "signoff: the grade's LEF differs from release 1.1's"; status=1; }; \
+	$(MAKE) --no-print-directory grade-views-compare > /dev/null || status=1; \
 	exit $$status
 
 .PHONY: log-eco-checks
@@ -699,4 +714,15 @@ toggle-coverage-eco: eco-sources
 test-early: $(RESULTS)/3_place.odb
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(CI_OUT)/early
 
-ci: test-model test-cone-twins test-cone-miter test-drc-clips test-function test-function-eco flow-ci checks test-early
+# The same groups for the 1,100 MHz grade, and its constraints and taps on
+# its own placement
+.PHONY: test-function-grade test-early-grade
+test-function-grade: eco-sources
+	cd $(ROOT) && signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_1100
+
+test-early-grade: grade-place
+	cd $(ROOT) && signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/results/asap7/$(TOP)/1100/3_place.def \
+	  --out $(CI_OUT)/early_1100
+
+ci: test-model test-cone-twins test-cone-miter test-drc-clips test-function test-function-eco test-function-grade \
+    flow-ci checks test-early test-early-grade

@@ -1029,3 +1029,153 @@ of lines and 95.93% of branches), mutants (30 of 30, and 20 of 20 in the control
 in the new capture condition, and only the log run catches it), and the bench on the
 synthesized and on the ECO's routed netlist from random starts. The scan shift through every
 chain (16,379 flip-flops) and the four-state reset check pass on the ECO's netlist.
+
+
+13 Release 1.3: the 1,100 MHz grade
+====================================
+
+13.1 Grade
+----------
+
+The grade runs ``clk_core`` at 909 ps (1.1001 GHz) for DDR5-8800 channels, where one line a
+subchannel every two cycles gives 70,407 MB/s against a required 70,400 MB/s, so no line may be
+lost in the bench's window. It carries the function of release 1.2 and takes release 1.1's
+place in the parent: the same die, pins, ports, memories, modes and latencies (6 cycles for a
+read and 10 for a partial write). Its RTL and bench are the patched copies of section 12
+(``make eco-sources``), and every bench run is made at 909 ps. The grade has its own design file
+(``design_1100.json``), functional and layout constraints
+(``constraints/buddleia_ecc_1100_func.sdc`` and ``_flow.sdc``), sign-off configuration
+(``signoff/buddleia_ecc_1100.toml``) and limits. Scan shift, the clk_reg domain and every port
+budget stay as in the base, in absolute time, so the constraints differ from the base's only in
+the period and in the three max-delay bounds of the crossings and reset pins, which follow it.
+The scan ports keep the base's 282 ps in functional mode, where scan_en holds them off the
+registers.
+
+The memories' power estimates scale with the clock to 4.15 and 1.56 mW. The grade's own targets
+are release 1.1's bound on cell power (27.4 mW at the workload run, now at 909 ps) and at most
+59,870 placed cells, 5% over release 1.1's 57,019, which caps the repair cells that the faster
+clock needs. The sign-off command's frozen check holds the grade's pins, pin order, outline and
+ports to release 1.1's final DEF (run r22).
+
+13.2 Timing budget
+------------------
+
+The grade runs ``clk_core`` at 909 ps, 32 ps shorter than the 941 ps of releases 1.1 and 1.2.
+Its functional constraints change only the period and the three max-delay bounds of the
+crossings and reset pins, which follow the period. The setup uncertainty of 28 ps, the derates
+(5% early and late on cells and nets, 10% on the memories), the flow's margins of 5 ps setup and
+6 ps hold, and every port budget stay as they are, in absolute time. The 32 ps are therefore
+taken from path slack. A path from register to register loses 3.4% of its cycle. A port path
+loses the full 32 ps from the part of the cycle inside the block, because the parent's side of
+its budget does not shrink. The fabric ports keep 470 ps outside, so the logic behind them has
+439 ps instead of 471 ps, 7% less. Hold checks do not involve the period, so hold slack is the
+same at both periods. The bound on the port registers' clock arrival, 5% of the period, falls to
+45 ps, and r22 keeps them within 21.9 ps of the mean at SS (section 8.4).
+
+``make budget`` re-times the routed layouts of release 1.1 (run r22) and release 1.2 (run r24)
+at both periods, one corner a session, with each layout's hand-off parasitics. It lists every
+endpoint within 120 ps of setup at SS and within 30 ps of hold at FF, and groups the endpoints
+by unit (the instance prefix, such as ``u_sub_a.u_return_fifo``) and by kind. The kinds are
+internal (register to register), input (from an input port), output (to an output port) and
+memory (from or to a memory pin). Subchannels A and B form one class, at the worse of the two.
+The hold figures and the plan take the error log from r24, whose logic the ECO of release 1.2
+changed and the grade's RTL keeps, and the other classes from r22.
+
+The classes with an endpoint within 120 ps of setup at 941 ps are listed below, with the worst
+setup slack at SS and the worst hold slack at FF (ps). ``u_sub_[ab]`` alone stands for the
+subchannel's own registers, here the command ready register and the read nibble map.
+
+============================= ========= ======== ======== ======== ======== ==========
+Class                         Kind      r22 941  r22 909  r24 941  r24 909  Hold, FF
+============================= ========= ======== ======== ======== ======== ==========
+``u_sub_[ab]``                input     41.1     9.2      41.2     9.2      6.3
+``u_sub_[ab].u_error_log``    internal  44.9     12.8     44.8     12.8     8.8
+``u_sub_[ab].g_encode``       internal  53.3     21.3     53.4     21.4     7.1
+``u_sub_[ab].u_return_fifo``  input     61.1     29.1     61.1     29.1     8.4
+``u_sub_[ab].u_write_buffer`` input     92.8     60.8     92.8     60.8     7.4
+``u_sub_[ab].g_four_lanes``   internal  94.1     62.1     94.1     62.1     5.4
+``u_sub_[ab]``                internal  110.2    78.2     110.2    78.2     5.9
+``u_sub_[ab].u_return_fifo``  output    115.2    83.2     115.2    83.2     over 30
+============================= ========= ======== ======== ======== ======== ==========
+
+No endpoint of either layout misses setup at 909 ps or falls below the 5 ps margin. Every class
+loses the 32 ps, and outside the error log the worst figures of r24 lie within 0.6 ps of r22's.
+The endpoints within 120 ps grow from 136 to 304 in r22 (305 in r24). No path from a memory
+output comes within 120 ps at either period. The worst hold slack at FF is 4.1 ps, at the data
+inputs of subchannel B's ``u_wbuf_hi``, and 12 endpoints lie below the 6 ps hold margin in both
+layouts, as at 941 ps. These are the router's figures. The sign-off timing of run r23, an
+earlier build of the same ECO, reads each internal and input class above as well or better at
+941 ps, the command ready register by 10.9 ps (52.1 ps), so the table errs on the safe side.
+
+The classes within 25 ps of the setup margin at 909 ps are planned as below. Cell delay makes
+up 96% or more of their worst paths in r22 (``make worst-paths``), so placement would gain
+little.
+
+============================== ======== ======== ================================================
+Class                          Kind     909 ps   Plan
+============================== ======== ======== ================================================
+``u_sub_[ab]``                 input    9.2      ``sch_<s>_cmd_valid`` to the command ready
+                                                 register through ten cells, five of them LVT.
+                                                 Repair by sizing in the grade's layout if it
+                                                 falls below the margin.
+``u_sub_[ab].u_error_log``     internal 12.8     Device counters to the event register, 19
+                                                 cells. The grade synthesizes release 1.2's RTL
+                                                 at 909 ps, and the flow's repair sizes what
+                                                 remains.
+``u_sub_[ab].g_encode``        internal 21.3     Merge register to the check symbols of an
+                                                 encode lane. Nothing needed.
+``u_sub_[ab].u_return_fifo``   input    29.1     ``fab_<s>_rd_ready`` to the FIFO's clock-gate
+                                                 enables and store count. Nothing needed while
+                                                 the FIFO stays in the north corners by the
+                                                 fabric pins (section 8.2).
+============================== ======== ======== ================================================
+
+Hold needs no plan of its own. The grade's layout repairs it to the 6 ps margin as release 1.1
+does.
+
+13.3 Layout
+-----------
+
+The grade's flow is release 1.1's, run in a build folder and flow variants of its own
+(``make grade-place``, ``make grade-eco``, and so on for any target; the stages land in
+``build/flow_1100``, in the variants ``1100`` and ``1100_eco``). Synthesis builds the patched RTL
+against the grade's layout constraints. The die, pins, macro places, expected-queue regions,
+supply grid and clock plan are release 1.1's, and the grade changes two settings, both in files
+of its own so that the base's stages keep their inputs.
+
+The tree builder is given the SLVT buffer library. Left to choose, it took the RVT buffers for
+the grade's netlist, and the tree came out at 382 to 431 ps of insertion against 249 to 288 ps
+in release 1.1 (run g01). The port budgets count from the mean arrival, so a longer tree takes
+its length from every input path, and the layout constraints' paths from the scan controls to
+the register port's clock gates missed by 101 ps behind the tree. With the SLVT library the
+tree is 239 to 278 ps (run g02), as in release 1.1.
+
+Each mask register file is narrower than the memories above and below it, which leaves a pocket
+on its pin side that opens only toward the outer edge of the die. In run g02 the placer put the
+error logs in the two mouths, and global routing ended with 46 gcell edges over their adjusted
+capacity, 27 of them at the mouths, against 27 in run r22 (32 after its first global route).
+Holding the error logs to the south band, where release 1.1 had them, raised the count to 65 and
+the routed wire by 5% (run g03), since their logic followed them. A partial placement blockage
+of 40% density over each mouth, 14 um wide and 3 um clear of the macros, brings the count to 12
+after the first global route and 2 at the end (run g04). Setup at SS on the global routes is
+then -11.2 ps at one input path (``fab_b_wr_half``), within 5% of the period, and the routed
+layout meets it without further change.
+
+13.4 Runs
+---------
+
+The grade's runs are numbered g01 onward. Each row gives the functional setup slack at SS and
+the hold slack at FF read by ``make grade-timing`` at global routing (estimated wires), the
+gcell edges over their adjusted capacity after the first global route and at the end of the
+stage's repair, and the placed cells without taps at that stage. Run r22 is given for
+comparison. The log of g01's last global route was overwritten by g02's.
+
+======  ============================================  ========  ========  ========  ======
+Run     Change                                        WNS, SS   Hold, FF  Edges     Cells
+======  ============================================  ========  ========  ========  ======
+r22     release 1.1 at 941 ps                         +27.0 ps  --        32, 27    56,991
+g01     the grade's first flow                        +3.0 ps   --        43, --    57,961
+g02     SLVT tree library                             +22.2 ps  --        47, 46    56,776
+g03     error logs held to the south band             +12.9 ps  --        69, 65    57,656
+g04     pocket mouths capped at 40% density           -11.2 ps  -7.2 ps   12, 2     57,728
+======  ============================================  ========  ========  ========  ======

@@ -2,7 +2,8 @@
 # buddleia_ecc_1100_modes.toml   modes of the 1,100 MHz grade
 # ============================================================================
 
-# The functional mode at the grade's clock; scan shift as in the base.
+# Both modes at the grade's clock. Scan shift keeps its 10 ns clocks, and
+# its crossing and reset bounds take the grade's core period.
 
 [[mode]]
 name = "func"
@@ -10,4 +11,4 @@ sdc  = ["constraints/buddleia_ecc_1100_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/buddleia_ecc_shift.sdc"]
+sdc  = ["constraints/buddleia_ecc_1100_shift.sdc"]
