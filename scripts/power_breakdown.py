@@ -403,12 +403,16 @@ def main():
     synthesized = size_breakdown.netlist_cells(args.netlist)
     layout = RoutedLayout(args.def_path)
 
+    # A run with a frozen check also records the DEF that it started from,
+    # so each file must be recorded under its own path, with its checksum.
     sums = {label: checksum(path) for label, path in paths.items()}
     recorded = report.get("inputs", {})
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     for label, suffix in (("final DEF", ".def"), ("synthesized netlist", ".synth.v")):
         keys = [key for key in recorded if key.endswith(suffix)]
-        if keys and recorded[keys[0]] != sums[label]:
-            fail(f"{paths[label]} is not the {label.split()[-1]} that the sign-off run checked ({keys[0]})")
+        own = os.path.relpath(os.path.abspath(paths[label]), root)
+        if keys and recorded.get(own) != sums[label]:
+            fail(f"{paths[label]} is not the {label.split()[-1]} that the sign-off run checked ({', '.join(keys)})")
 
     # ========================================================================
     # Cells and nets
