@@ -347,7 +347,8 @@ GRADE_VARS     = BUILD=$(GRADE_DIR) FLOW_CONFIG=$(ROOT)/flow/config_1100.mk FLOW
                  FLOW_SDC=$(ROOT)/constraints/$(TOP)_1100_flow.sdc FUNC_SDC=$(ROOT)/constraints/$(TOP)_1100_func.sdc \
                  SHIFT_SDC=$(ROOT)/constraints/$(TOP)_1100_shift.sdc \
                  VARIANT_INPUTS="$(ROOT)/tools/layout_1100.mk $(ROOT)/flow/unit_guides_1100.tcl" \
-                 RTL="$(ECO_RTL)" ANALYSIS_DIR=$(ROOT)/build/analysis_1100 VIEWS_BASE=$(ROOT)/build/handoff
+                 RTL="$(ECO_RTL)" ANALYSIS_DIR=$(ROOT)/build/analysis_1100 VIEWS_BASE=$(ROOT)/build/handoff \
+                 POWER_LIMITS=$(ROOT)/signoff/$(TOP)_1100.limits.toml
 GRADE_CHECKS  := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(GRADE_RESULTS)/6_final.odb \
                  CHECK_DIR=$(ROOT)/build/checks_1100 SLVT_INPUT=$(GRADE_RESULTS)/6_final.def XCHECK_DESIGN=netlist
 GRADE_CONFIG  := $(ROOT)/signoff/$(TOP)_1100.toml

@@ -20,15 +20,16 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 import size_breakdown
 import unit_picture
 
 THREADS = 4
 
-# Stated macro power, specification section 9, added by the sign-off to
-# each macro's Liberty power
-STATED_MACRO_MW = {"fakeram7_64x256": 4.0, "fakeregfile_64x64": 1.5}
+# Stated macro power, which the sign-off adds to each macro's Liberty
+# power, is read from the limits file's [power] table (--limits).
+STATED_MACRO_MW = {}
 
 # Share of the sign-off's cell power that the groups may miss
 POWER_LIMIT = 0.005
@@ -352,7 +353,16 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the clock pin session")
     parser.add_argument("--out", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME"))
+    parser.add_argument("--limits", required=True, help="limits file whose [power] macro_mw the run used")
     args = parser.parse_args()
+    try:
+        with open(args.limits, "rb") as handle:
+            stated = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read the limits file {args.limits}: {error}")
+    if not stated:
+        fail(f"{args.limits} states no [power] macro_mw")
+    STATED_MACRO_MW.update({name: float(value) for name, value in stated.items()})
 
     if not args.flow_home:
         fail("FLOW_HOME is not set and no --flow-home given")
@@ -610,7 +620,7 @@ def main():
                                  "of cells"], rows)
     out.append("")
     out.append("The register clock pins are counted in the cells of the registers. The stated macro figures are")
-    out.append("those of the specification, section 9: "
+    out.append(f"those of {args.limits}: "
                + ", ".join(f"{count} x {STATED_MACRO_MW[master]} mW ({master})"
                            for master, count in sorted(stated.items()))
                + ".")

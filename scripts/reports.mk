@@ -58,10 +58,11 @@ worst-paths: handoff
 POWER_RUN     ?= $(ROOT)/build/signoff/full
 POWER_DEF     ?= $(ECO_RESULTS)/6_final.def
 POWER_NETLIST ?= $(NETLIST)
+POWER_LIMITS  ?= $(ROOT)/signoff/$(TOP).limits.toml
 
 power-breakdown:
 	@mkdir -p $(ANALYSIS_DIR)
-	@python3 $(ROOT)/scripts/power_breakdown.py --run $(POWER_RUN) --def $(POWER_DEF) --netlist $(POWER_NETLIST) \
+	@python3 $(ROOT)/scripts/power_breakdown.py --run $(POWER_RUN) --def $(POWER_DEF) --netlist $(POWER_NETLIST) --limits $(POWER_LIMITS) \
 	  --work $(ANALYSIS_DIR)/power --out $(ANALYSIS_DIR)/power_breakdown.txt
 
 # ============================================================================
