@@ -348,7 +348,7 @@ GRADE_VARS     = BUILD=$(GRADE_DIR) FLOW_CONFIG=$(ROOT)/flow/config_1100.mk FLOW
                  SHIFT_SDC=$(ROOT)/constraints/$(TOP)_1100_shift.sdc \
                  VARIANT_INPUTS="$(ROOT)/tools/layout_1100.mk $(ROOT)/flow/unit_guides_1100.tcl" \
                  RTL="$(ECO_RTL)" ANALYSIS_DIR=$(ROOT)/build/analysis_1100 VIEWS_BASE=$(ROOT)/build/handoff \
-                 POWER_LIMITS=$(ROOT)/signoff/$(TOP)_1100.limits.toml
+                 POWER_LIMITS=$(ROOT)/signoff/$(TOP)_1100.limits.toml UNIT_PICTURE=$(ROOT)/doc/placement_units_1100.png
 GRADE_CHECKS  := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(GRADE_RESULTS)/6_final.odb \
                  CHECK_DIR=$(ROOT)/build/checks_1100 SLVT_INPUT=$(GRADE_RESULTS)/6_final.def XCHECK_DESIGN=netlist
 GRADE_CONFIG  := $(ROOT)/signoff/$(TOP)_1100.toml
@@ -495,9 +495,11 @@ $(ROOT)/doc/layout.png: $(ECO_RESULTS)/6_final.odb $(ROOT)/scripts/layout_pictur
 # Unit picture
 # ============================================================================
 
-unit-picture: $(ROOT)/doc/placement_units.png
+UNIT_PICTURE ?= $(ROOT)/doc/placement_units.png
 
-$(ROOT)/doc/placement_units.png: $(ECO_RESULTS)/6_final.odb $(ROOT)/scripts/unit_picture.py
+unit-picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(ECO_RESULTS)/6_final.odb $(ROOT)/scripts/unit_picture.py
 	python3 $(ROOT)/scripts/unit_picture.py --def $(ECO_RESULTS)/6_final.def --out $@
 
 # ============================================================================

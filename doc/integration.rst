@@ -15,7 +15,8 @@ one DDR5 channel, its six SRAM macros and its scan chains, and runs at 1.0625 GH
 interface specification, and the design in the Buddleia-ECC specification. This datasheet
 describes release 1.1, whose figures come from layout run r22 and its sign-off run unless a row
 names another source, and release 1.2, an ECO on that layout (run r24). Section 10 gives what
-changed from release 1.0 to 1.1, and from 1.1 to 1.2.
+changed from release 1.0 to 1.1 and from 1.1 to 1.2, and the 1,100 MHz grade of release 1.3
+(run g04).
 
 ======================= ==============================================
 Item                    Value
@@ -332,3 +333,69 @@ setup at ``scan_in[3]`` at SS, and the largest clock-to-output change is 0.65 ps
 Release 1.2 is not signed off, because the sign-off command's equivalence leaves 12 encoder
 registers undecided against the patched RTL's synthesis, while every other check passes and the
 project's own equivalence proves the ECO netlist. Release 1.1 stays the signed-off release.
+
+10.3 Release 1.3, the 1,100 MHz grade
+-------------------------------------
+
+Release 1.3 is a grade of the block for DDR5-8800 channels. It runs ``clk_core`` at 909 ps
+(1.1001 GHz) with the function of release 1.2 (section 10.2), on a new layout (run g04) of
+release 1.1's die, pins, ports, memories and modes. The read latency stays at 6 cycles and the
+partial-write latency at 10, and the bench's workload reaches 70,407 MB/s for reads and for
+writes. ``clk_reg`` stays at 10 ns, and scan shift at 100 MHz.
+
+The port budgets of the interface specification are the same in absolute time: 330 ps outside
+the block for the DFI, 375 ps for the scheduler, 470 ps for the fabric and 4.5 ns for the
+register port, each from the mean clock arrival at the block's registers. The parts of the
+cycle inside the block are 32 ps shorter than in release 1.1, and the block meets them at
+sign-off. The grade's constraints are ``constraints/buddleia_ecc_1100_func.sdc`` and
+``_shift.sdc``, which differ from the base's only in the period and in the crossing and reset
+bounds, which follow it.
+
+``make grade-handoff`` builds the grade's views into ``build/handoff_1100_eco/``, with the same
+files and method as section 2, and ``make grade-views-check`` holds them to the layout. The LEF
+equals release 1.1's byte for byte, so the grade takes 1.1's place and grid connection
+unchanged. Both timing models have 1.1's pins and buses. The parent must take the grade's
+models and SPEF in place of 1.1's, because the layout is new and its port figures moved.
+``make grade-views-compare`` lists every figure that is worse than 1.1's by more than 1% of the
+period (9.09 ps), and the release record sums them up by bus. They are counted below.
+
+==================================== ========== ========== ==============================================
+Figure                               SS         FF         Largest change, SS
+==================================== ========== ========== ==============================================
+Setup at an input                    958        354        +90.0 ps, ``fab_b_wr_be[24]``
+Hold at an input                     596        167        +54.4 ps, ``dfi_a_rddata[180]``
+Clock-to-output, late                424        260        +103.0 ps, ``fab_a_rd_tag[6]``
+Clock-to-output, early (shorter)     1,549      1,001      -9.1 ps, ``dfi_b_wrdata[37]``
+Input capacitance, grown over 10%    428        420        +1.1 fF, ``scan_mode``
+==================================== ========== ========== ==============================================
+
+The clock tree is built as in release 1.1, from the SLVT buffer library, and its insertion
+delays in the models at the ``clk_core`` pin, as ``make views-check`` reads them, moved by 2 to
+5 ps (ps).
+
+=============================================== ============ ============ ============ ============
+Figure                                          SS, 1.1      SS, 1.3      FF, 1.1      FF, 1.3
+=============================================== ============ ============ ============ ============
+``max_clock_tree_path``, rise                   269.7        267.4        175.7        172.2
+``max_clock_tree_path``, fall                   279.1        276.1        183.8        181.3
+``min_clock_tree_path``, rise                   211.4        207.0        136.1        131.5
+``min_clock_tree_path``, fall                   216.8        211.8        141.4        136.7
+=============================================== ============ ============ ============ ============
+
+For the parent, the grade therefore needs the following.
+
+- The parent's clock runs at 909 ps, and every path into and out of the block is timed again
+  with the grade's models or SPEF. The budgets above hold at every pin, but the figures of
+  individual ports moved by up to 103 ps, most of them on the DFI read data, fabric write data
+  and the fabric read return.
+- The parent's tree is balanced to the grade's insertion delay, which lies 2 to 5 ps below
+  1.1's, or the block is timed flat with the SPEF.
+- Hold into the block is checked again at FF, because 596 input hold figures grew at SS and the
+  early clock-to-output of 1,549 outputs shrank.
+- Inside the block, hold is at least 4.3 ps at FF at sign-off. The remarks of section 5 on flat
+  timing apply as they do to release 1.1.
+
+No sign-off run judges the grade's layout at 941 ps, and no views of it were written at 941 ps,
+so this datasheet makes no claim that the grade serves a 1.0625 GHz parent in place of release
+1.1. Such a parent should keep release 1.1 (or 1.2), or time the grade's views at its own
+clock itself.

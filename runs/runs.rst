@@ -47,6 +47,14 @@ ECO on raised margins to try its repair rounds, and its row gives the
 variant that repairs at the edit step, judged by the sign-off command's
 layout checks alone (``make log-eco-repair-signoff``).
 
+Runs g01 to g04 are the 1,100 MHz grade of release 1.3, at 909 ps, built in
+their own build folder by ``make grade-grt`` and ``make grade-eco``. Runs g01
+to g03 stopped at global routing, and their figures are those of ``make
+grade-timing STAGE=5_1_grt`` (estimated wires) and of the flow's logs; the
+edges in brackets are those at the end of global routing (for g01, after
+its first global route). Run g04 is judged by a whole run of the sign-off
+command on the grade's configuration.
+
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
 over the slow and fast corners from r06. The overflow column gives the
@@ -85,6 +93,10 @@ r22_queue_region_pins        sign-off    +44.9   0       +4.2   0.0959 (32)     
 r23_log_eco_first            sign-off    +44.8   0       +4.2   --              0 / 0    10,330    60,703
 r24_log_eco                  sign-off    +44.8   0       +4.2   --              0 / 0    10,330    60,702
 r25_log_eco_repair_test      ECO test    +44.8   0       +4.2   --              0 / 0    10,330    60,709
+g01_first_grade              global rt   +3.0    0       --     -- (43)         --       10,515    61,635
+g02_slvt_tree                global rt   +22.2   0       --     -- (46)         --       10,354    60,450
+g03_log_region               global rt   +12.9   0       --     -- (65)         --       10,380    61,330
+g04_pocket_mouths            sign-off    +29.4   0       +4.3   0.0974 (2)      0 / 0    10,412    61,490
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis
