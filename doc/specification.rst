@@ -1179,3 +1179,32 @@ g02     SLVT tree library                             +22.2 ps  --        47, 46
 g03     error logs held to the south band             +12.9 ps  --        69, 65    57,656
 g04     pocket mouths capped at 40% density           -11.2 ps  -7.2 ps   12, 2     57,728
 ======  ============================================  ========  ========  ========  ======
+
+13.5 Result
+-----------
+
+Run g04 is the grade's layout. The whole sign-off run on it, with the grade's constraints,
+passes every check but the record, and the figures below come from it. Setup and hold are the
+worst of both modes at every corner. The release record gives the verdicts of the release run.
+
+=============================== ==================== ==================== ====================
+Figure                          Required             r22 (1.1, 941 ps)    g04 (1.3, 909 ps)
+=============================== ==================== ==================== ====================
+Setup, func, SS                 slack >= 0           +44.9 ps             +29.4 ps
+Hold, FF                        slack >= 0           +4.2 ps              +4.3 ps
+Read and write throughput       70,400 MB/s          68,012 MB/s          70,407 MB/s
+Read, partial-write latency     7, 10 cycles         6, 10                6, 10
+Placed cells, no taps           at most 59,870       57,019               57,816
+Cell power, TT, workload        at most 27.4 mW      20.61 mW             21.33 mW
+Memory power, TT, workload      recorded             42.94 mW             44.48 mW
+Static drop, VDD, VSS           at most 3%           2.00%, 2.66%         2.06%, 2.74%
+Port registers off the mean     at most 45 ps        21.9 ps              22.6 ps
+Clock slew at registers, TT     at most 60 ps        25.4 ps              24.9 ps
+SLVT share                      at most 28%          6.41%                5.86%
+Routed wire                     --                   740,849 um           753,033 um
+=============================== ==================== ==================== ====================
+
+The command-ready input path and the error log, the two classes nearest the margin in the
+budget, keep 29.4 ps and more of setup after the flow's repair. The grade adds 797 placed cells
+to release 1.1's, most of them repair and hold cells, and 0.72 mW of cell power, in proportion
+to the clock.

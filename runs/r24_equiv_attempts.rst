@@ -51,6 +51,8 @@ r24 with the command's version 1.6d, unless the table says otherwise.
     unchanged since attempt 4                                               undecided
 7   As configured, again, on commit cc88abb, with the command       426 s   the same 12
     still unchanged                                                         undecided
+8   As configured, again, on commit 47373b6, with the command       372 s   the same 12
+    still 1.6d                                                              undecided
 ==  ==============================================================  ======  ==================
 
 The whole sign-off run of ``make signoff`` in a clean checkout of commit
