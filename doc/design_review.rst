@@ -110,8 +110,8 @@ runs are named as in the specification, section 11, and pass in both builds.
 =====================
 
 The plan of the 1,100 MHz grade (release 1.3, 909 ps on release 1.1's die and pins) was
-reviewed before its layout runs. The table below gives each fault found and the test or run
-that covers it. None of these tests and runs has been made yet.
+reviewed before its layout runs. The table below gives each fault found, the test or run that
+covers it, and what that test or run found.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,9 @@ that covers it. None of these tests and runs has been made yet.
    * - D1
      - Run r22 itself entered detailed routing with 32 gcell edges over their adjusted capacity,
        so a rule of no overflow at global routing would block the grade.
-     - the grade's global-route record, which gives its count beside r22's 32
+     - the grade's global-route records (runs g02 and g04, specification section 13.4), which
+       give each count beside r22's: 32 after r22's first global route and 27 at its end,
+       against 12 and 2 for g04, the layout of release 1.3
    * - D2
      - The lock has grown by the grade's limits and the two ECO patches, and fails a checkout of
        release 1.1's or 1.2's commit.
@@ -132,12 +134,16 @@ that covers it. None of these tests and runs has been made yet.
    * - D3
      - A sign-off run at 941 ps does not show the insertion delay to which the parent balanced
        the block.
-     - the grade's views at 941 ps compared with release 1.1's, or the integration datasheet's
-       account of what the parent must re-time
+     - the integration datasheet's account of what the parent must re-time (section 10.3).
+       No views of the grade were written at 941 ps, so the datasheet claims nothing for a
+       1.0625 GHz parent
    * - D4
      - Run r22 lacks the error log logic that the patch changes, whose paths sit near -1 ps at
        909 ps.
-     - the timing budget re-timed on r24 for the error log's class of paths
+     - the timing budget re-timed on r24 for the error log's class of paths (``make budget``,
+       specification section 13.2): +44.8 ps at 941 ps and +12.8 ps at 909 ps with the
+       hand-off parasitics, where the ECO's route step had read its changed paths at +30.8 ps
+       (about -1.2 ps at 909 ps). The grade's layout meets them with +29.4 ps or more
    * - D5
      - The plan gave no end state for a target that the grade misses.
      - the fallback run and its records: a target missed after three different attempts stays

@@ -1098,7 +1098,9 @@ Class                         Kind      r22 941  r22 909  r24 941  r24 909  Hold
 ``u_sub_[ab].u_return_fifo``  output    115.2    83.2     115.2    83.2     over 30
 ============================= ========= ======== ======== ======== ======== ==========
 
-No endpoint of either layout misses setup at 909 ps or falls below the 5 ps margin. Every class
+The route step of the ECO had read the log's changed paths at +30.8 ps (run r24), which would
+be about -1.2 ps at 909 ps, on the timing of its own session. With the hand-off parasitics the
+log's worst endpoint reads +44.8 ps at 941 ps and +12.8 ps at 909 ps. No endpoint of either layout misses setup at 909 ps or falls below the 5 ps margin. Every class
 loses the 32 ps, and outside the error log the worst figures of r24 lie within 0.6 ps of r22's.
 The endpoints within 120 ps grow from 136 to 304 in r22 (305 in r24). No path from a memory
 output comes within 120 ps at either period. The worst hold slack at FF is 4.1 ps, at the data
