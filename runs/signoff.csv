@@ -38,3 +38,23 @@ buddleia_ecc-log_overflow,setup_slack_ns,0.044806
 buddleia_ecc-log_overflow,synth_cells,47322
 buddleia_ecc-log_overflow,timed_endpoints,71118
 buddleia_ecc-log_overflow,wire_length_um,741700
+buddleia_ecc_1100,bench_log_race_lines,264
+buddleia_ecc_1100,bench_merge_latency_cycles,10
+buddleia_ecc_1100,bench_read_latency_cycles,6
+buddleia_ecc_1100,bench_read_mbps,70407
+buddleia_ecc_1100,bench_write_mbps,70407
+buddleia_ecc_1100,cell_area_um2,10412
+buddleia_ecc_1100,cell_power_mw,21.3301
+buddleia_ecc_1100,core_area_um2,33537.6
+buddleia_ecc_1100,die_area_um2,35152.8
+buddleia_ecc_1100,excepted_endpoints,3544
+buddleia_ecc_1100,exceptions,16
+buddleia_ecc_1100,hold_slack_ns,0.004324
+buddleia_ecc_1100,max_delays_ns,0.909
+buddleia_ecc_1100,memory_power_mw,44.4805
+buddleia_ecc_1100,period_ns,0.909
+buddleia_ecc_1100,power_mw,65.8105
+buddleia_ecc_1100,setup_slack_ns,0.029365
+buddleia_ecc_1100,synth_cells,47616
+buddleia_ecc_1100,timed_endpoints,71118
+buddleia_ecc_1100,wire_length_um,753033
