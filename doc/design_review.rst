@@ -130,7 +130,8 @@ covers it, and what that test or run found.
      - The lock has grown by the grade's limits and the two ECO patches, and fails a checkout of
        release 1.1's or 1.2's commit.
      - ``make signoff`` at the commit of release 1.3, which rebuilds r22 and r24 with their final
-       DEFs unchanged
+       DEFs unchanged. In a clean checkout of commit 7202c81 both DEFs matched
+       ``runs/layouts.sha256``, and the lock check passed on all three configurations
    * - D3
      - A sign-off run at 941 ps does not show the insertion delay to which the parent balanced
        the block.
@@ -150,3 +151,5 @@ covers it, and what that test or run found.
        in ``signoff/pending`` with its best figure, ``make signoff`` ends with ``SIGNOFF OPEN``
        on ``buddleia_ecc_1100`` with that row alone, and the ``--release`` run and its
        ``SIGNOFF FAIL`` are recorded
+       (not needed: every target of the grade was met on run g04, its fourth run, and the
+       grade ended with ``SIGNOFF PASS``)

@@ -365,7 +365,7 @@ Figure                               SS         FF         Largest change, SS
 Setup at an input                    958        354        +90.0 ps, ``fab_b_wr_be[24]``
 Hold at an input                     596        167        +54.4 ps, ``dfi_a_rddata[180]``
 Clock-to-output, late                424        260        +103.0 ps, ``fab_a_rd_tag[6]``
-Clock-to-output, early (shorter)     1,549      1,001      -9.1 ps, ``dfi_b_wrdata[37]``
+Clock-to-output, early (shorter)     1,549      1,001      -163.2 ps, ``reg_rdata[27]`` (``clk_reg``)
 Input capacitance, grown over 10%    428        420        +1.1 fF, ``scan_mode``
 ==================================== ========== ========== ==============================================
 
@@ -390,8 +390,9 @@ For the parent, the grade therefore needs the following.
   and the fabric read return.
 - The parent's tree is balanced to the grade's insertion delay, which lies 2 to 5 ps below
   1.1's, or the block is timed flat with the SPEF.
-- Hold into the block is checked again at FF, because 596 input hold figures grew at SS and the
-  early clock-to-output of 1,549 outputs shrank.
+- Hold into the block and at the parent's registers behind its outputs is checked again at
+  FF. At SS, 596 input hold figures grew, and the early clock-to-output of 1,549 output edges
+  shrank, by up to 128 ps on ``clk_core`` (``dfi_a_wrdata[240]``).
 - Inside the block, hold is at least 4.3 ps at FF at sign-off. The remarks of section 5 on flat
   timing apply as they do to release 1.1.
 

@@ -1185,9 +1185,10 @@ g04     pocket mouths capped at 40% density           -11.2 ps  -7.2 ps   12, 2 
 13.5 Result
 -----------
 
-Run g04 is the grade's layout. The whole sign-off run on it, with the grade's constraints,
-passes every check but the record, and the figures below come from it. Setup and hold are the
-worst of both modes at every corner. The release record gives the verdicts of the release run.
+Run g04 is the grade's layout. The recorded sign-off run of release 1.3 on it, in a clean
+checkout that rebuilt g04's final DEF unchanged, passes every check (29 passed), and the
+figures below come from it. Setup and hold are the worst of both modes at every corner. The
+release record gives the verdicts of the release run.
 
 =============================== ==================== ==================== ====================
 Figure                          Required             r22 (1.1, 941 ps)    g04 (1.3, 909 ps)
