@@ -9,7 +9,7 @@ Release 1.3: the 1,100 MHz grade, layout g04
 1 Run
 =====
 
-Release 1.3 is the commit that adds this record, which the README names.
+Release 1.3 is commit 86b5ffe, the commit that adds this record.
 Its layout is run g04, the grade's own layout at 909 ps of release 1.2's
 function, on release 1.1's die and pins. It is built from the flow files of
 commit 7202c81. The commits after 7202c81 add records, documents, the
