@@ -360,6 +360,15 @@ grade-%: eco-sources
 grade-final-checks: eco-sources
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_CHECKS) checks
 
+# The grade's views written with the base's constraints at 941 ps, checked
+# and compared with release 1.1's, for a parent at 1.0625 GHz
+GRADE_941_VARS := FUNC_SDC=$(ROOT)/constraints/$(TOP)_func.sdc SHIFT_SDC=$(ROOT)/constraints/$(TOP)_shift.sdc \
+                  HANDOFF=$(ROOT)/build/handoff_1100_941 VIEW_WORK=$(ROOT)/build/views_1100_941
+.PHONY: grade-views-941
+grade-views-941: eco-sources
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_941_VARS) views-check
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_941_VARS) views-compare
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
