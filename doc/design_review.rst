@@ -135,9 +135,12 @@ covers it, and what that test or run found.
    * - D3
      - A sign-off run at 941 ps does not show the insertion delay to which the parent balanced
        the block.
-     - the integration datasheet's account of what the parent must re-time (section 10.3).
-       No views of the grade were written at 941 ps, so the datasheet claims nothing for a
-       1.0625 GHz parent
+     - the integration datasheet's account of what the parent must re-time (section 10.3),
+       and both runs at 941 ps on layout g04 (record g04_at_941 of the runs folder): the
+       configuration ``buddleia_ecc-1100`` with the base limits gave ``SIGNOFF PASS`` with cell
+       power 20.70 mW recorded, and the views written at 941 ps, compared with 1.1's, list the
+       ``clk_core`` insertion delays at SS and FF (2 to 5 ps below 1.1's) and the 3,892 and 2,103
+       figures that moved by more than 9.41 ps
    * - D4
      - Run r22 lacks the error log logic that the patch changes, whose paths sit near -1 ps at
        909 ps.

@@ -371,7 +371,7 @@ Input capacitance, grown over 10%    428        420        +1.1 fF, ``scan_mode`
 
 The clock tree is built as in release 1.1, from the SLVT buffer library, and its insertion
 delays in the models at the ``clk_core`` pin, as ``make views-check`` reads them, moved by 2 to
-5 ps (ps).
+5 ps. The table gives them in ps.
 
 =============================================== ============ ============ ============ ============
 Figure                                          SS, 1.1      SS, 1.3      FF, 1.1      FF, 1.3
@@ -396,7 +396,22 @@ For the parent, the grade therefore needs the following.
 - Inside the block, hold is at least 4.3 ps at FF at sign-off. The remarks of section 5 on flat
   timing apply as they do to release 1.1.
 
-No sign-off run judges the grade's layout at 941 ps, and no views of it were written at 941 ps,
-so this datasheet makes no claim that the grade serves a 1.0625 GHz parent in place of release
-1.1. Such a parent should keep release 1.1 (or 1.2), or time the grade's views at its own
-clock itself.
+Release 1.3's layout also serves a 1.0625 GHz parent in release 1.1's place. A whole run of the
+sign-off command judged it at 941 ps by the base limits, with release 1.2's function and bench
+at 941 ps (``signoff/buddleia_ecc_1100_at_941.toml``, configuration ``buddleia_ecc-1100``), and
+ended ``SIGNOFF PASS`` with 29 checks passed: setup +61.4 ps at SS, hold +4.3 ps at FF,
+68,012 MB/s, static drop 1.99% and 2.65%, the port budgets of release 1.1, and a cell power of
+20.70 mW at 941 ps against 1.1's 20.61 mW (record g04_at_941 of the runs folder). Such a
+parent does the following.
+
+- It takes the grade's views written with release 1.1's constraints, which ``make
+  grade-views-941`` builds into ``build/handoff_1100_941/`` and checks with ``views-check``.
+  Their LEF equals 1.1's byte for byte, and their models have 1.1's pins and buses. Their arcs
+  equal those of the grade's views at 909 ps, since they come from the same layout and
+  parasitics; only the constraints differ.
+- It balances its tree to the grade's insertion delays, the same as in the table above at both
+  periods, which lie 2 to 5 ps below 1.1's, or times the block flat with the SPEF.
+- It times every path into and out of the block again, hold at FF included. Against 1.1's
+  views, 3,892 figures at SS and 2,103 at FF are worse by more than 1% of the 941 ps period
+  (9.41 ps), on the same buses and by the same largest changes as at 909 ps, within the port
+  budgets that the sign-off run held at 941 ps.

@@ -53,6 +53,8 @@ r24 with the command's version 1.6d, unless the table says otherwise.
     still unchanged                                                         undecided
 8   As configured, again, on commit 47373b6, with the command       372 s   the same 12
     still 1.6d                                                              undecided
+9   As configured, again, on commit daa32fe, with the command       430 s   the same 12
+    still 1.6d, on r24 rebuilt from an empty build folder                   undecided
 ==  ==============================================================  ======  ==================
 
 The whole sign-off run of ``make signoff`` in a clean checkout of commit

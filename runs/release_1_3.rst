@@ -185,9 +185,13 @@ die is left unchecked by the deck.
 
 As in release 1.1: LVS traced metal and vias to the cells' pins without
 device extraction, and power and drop rest on the memories' typical-only
-views. No sign-off run judged the grade's layout at 941 ps, and no views of
-it were written at 941 ps, so nothing here says that it serves a 1.0625 GHz
-parent. Toggle coverage was not measured at 909 ps.
+views. Toggle coverage was not measured at 909 ps.
+
+After the release, at commit daa32fe, a whole sign-off run judged layout
+g04 at 941 ps by the base limits and passed, and the grade's views were
+written at 941 ps and compared with 1.1's (``g04_at_941.rst``). Those runs,
+not this record, ground the integration datasheet's statement that the
+layout also serves a 1.0625 GHz parent.
 
 CI (``.ci/run`` from a fresh clone with an empty home folder, which now also
 runs the grade's function groups and its early run) passed on commit

@@ -29,7 +29,10 @@ release 1.1 (``release_1_1.rst``) that of r22. The rows of the error log
 ECO's configuration (``buddleia_ecc-log_overflow``) were written with
 ``--record`` on run r24 from a clean checkout of commit f2092a3, which
 release 1.2 (``release_1_2.rst``) is; the same run wrote release 1.1's rows
-again unchanged.
+again unchanged. The grade's rows (``buddleia_ecc_1100``) come from release
+1.3's recorded run (clean checkout of commit 7202c81, ``release_1_3.rst``),
+and those of ``buddleia_ecc-1100``, the grade's layout judged at 941 ps, from
+the run of ``g04_at_941.rst`` at commit daa32fe.
 
 Runs r14 to r21 were built with ``make eco`` and judged by the sign-off
 command with ``--only`` on the checks that the run was about (part): slack
@@ -53,7 +56,9 @@ to g03 stopped at global routing, and their figures are those of ``make
 grade-timing STAGE=5_1_grt`` (estimated wires) and of the flow's logs; the
 edges in brackets are those at the end of global routing (for g01, after
 its first global route). Run g04 is judged by a whole run of the sign-off
-command on the grade's configuration.
+command on the grade's configuration. Row g04_at_941 is the same layout
+judged at 941 ps by a whole run of the sign-off command on a configuration
+that includes the base limits (``g04_at_941.rst``).
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
@@ -97,6 +102,7 @@ g01_first_grade              global rt   +3.0    0       --     -- (43)         
 g02_slvt_tree                global rt   +22.2   0       --     -- (46)         --       10,354    60,450
 g03_log_region               global rt   +12.9   0       --     -- (65)         --       10,380    61,330
 g04_pocket_mouths            sign-off    +29.4   0       +4.3   0.0974 (2)      0 / 0    10,412    61,490
+g04_at_941                   sign-off    +61.4   0       +4.3   0.0974 (2)      0 / 0    10,412    61,490
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis

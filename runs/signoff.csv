@@ -18,6 +18,26 @@ buddleia_ecc,setup_slack_ns,0.044862
 buddleia_ecc,synth_cells,47241
 buddleia_ecc,timed_endpoints,71110
 buddleia_ecc,wire_length_um,740849
+buddleia_ecc-1100,bench_log_race_lines,262
+buddleia_ecc-1100,bench_merge_latency_cycles,10
+buddleia_ecc-1100,bench_read_latency_cycles,6
+buddleia_ecc-1100,bench_read_mbps,68012
+buddleia_ecc-1100,bench_write_mbps,68012
+buddleia_ecc-1100,cell_area_um2,10412
+buddleia_ecc-1100,cell_power_mw,20.7036
+buddleia_ecc-1100,core_area_um2,33537.6
+buddleia_ecc-1100,die_area_um2,35152.8
+buddleia_ecc-1100,excepted_endpoints,3544
+buddleia_ecc-1100,exceptions,16
+buddleia_ecc-1100,hold_slack_ns,0.004324
+buddleia_ecc-1100,max_delays_ns,0.941
+buddleia_ecc-1100,memory_power_mw,42.9469
+buddleia_ecc-1100,period_ns,0.941
+buddleia_ecc-1100,power_mw,63.6505
+buddleia_ecc-1100,setup_slack_ns,0.061364
+buddleia_ecc-1100,synth_cells,47616
+buddleia_ecc-1100,timed_endpoints,71118
+buddleia_ecc-1100,wire_length_um,753033
 buddleia_ecc-log_overflow,bench_log_race_lines,262
 buddleia_ecc-log_overflow,bench_merge_latency_cycles,10
 buddleia_ecc-log_overflow,bench_read_latency_cycles,6
