@@ -6,11 +6,16 @@ ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/layout_1100.mk
+include $(ROOT)/tools/synth_units.mk
+include $(ROOT)/tools/layout_spare.mk
 include $(ROOT)/scripts/checks.mk
 include $(ROOT)/scripts/reports.mk
 include $(ROOT)/scripts/budget.mk
 include $(ROOT)/tools/sim.mk
 include $(ROOT)/tools/coverage.mk
+include $(ROOT)/scripts/coverage_grade.mk
+include $(ROOT)/scripts/spare.mk
+include $(ROOT)/scripts/perturb.mk
 
 .DEFAULT_GOAL := all
 
@@ -73,7 +78,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(FLOW_SDC),$(TOP) $(RTL))
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk $(FLOW_SDC) $(SYNTH_INPUTS),$(TOP) $(RTL))
 
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(FLOORPLAN_INPUTS),)
@@ -370,6 +375,46 @@ grade-views-941: eco-sources
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_941_VARS) views-compare
 
 # ============================================================================
+# Release 1.4: the grade's layout made ready for metal-only ECOs
+# ============================================================================
+
+# The grade's RTL, constraints and settings on a synthesis that keeps the
+# units (tools/synth_units.mk), with spare cell groups placed after the first
+# placement (flow/spare_cells.txt), in a build folder of its own: variants
+# 1100_spare up to the final stage and 1100_spare_eco for the ECO stage's
+# final layout. Any target runs so as spare-TARGET (make spare-eco).
+SPARE_DIR     := $(ROOT)/build/flow_1100_spare
+SPARE_RESULTS := $(SPARE_DIR)/results/asap7/$(TOP)/1100_spare_eco
+SPARE_NETLIST := $(SPARE_DIR)/synth/$(TOP).synth.v
+SPARE_VARS     = BUILD=$(SPARE_DIR) FLOW_CONFIG=$(ROOT)/flow/config_1100_spare.mk FLOW_NAME=1100_spare \
+                 FINAL_NAME=1100_spare_eco \
+                 FLOW_SDC=$(ROOT)/constraints/$(TOP)_1100_flow.sdc FUNC_SDC=$(ROOT)/constraints/$(TOP)_1100_func.sdc \
+                 SHIFT_SDC=$(ROOT)/constraints/$(TOP)_1100_shift.sdc \
+                 VARIANT_INPUTS="$(ROOT)/tools/layout_spare.mk $(ROOT)/flow/config_1100.mk $(ROOT)/flow/unit_guides_1100.tcl \
+                   $(ROOT)/flow/spare_cells.tcl $(ROOT)/flow/spare_cells.txt $(ROOT)/scripts/spare_places.py" \
+                 RTL="$(ECO_RTL)" ANALYSIS_DIR=$(ROOT)/build/analysis_1100_spare VIEWS_BASE=$(ROOT)/build/handoff_1100_eco \
+                 POWER_LIMITS=$(ROOT)/signoff/$(TOP)_1100.limits.toml UNIT_PICTURE=$(ROOT)/doc/placement_units_1100_spare.png
+SPARE_CHECKS  := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(SPARE_RESULTS)/6_final.odb \
+                 CHECK_DIR=$(ROOT)/build/checks_1100_spare SLVT_INPUT=$(SPARE_RESULTS)/6_final.def XCHECK_DESIGN=netlist
+SPARE_CONFIG  := $(ROOT)/signoff/$(TOP)_1100_spare.toml
+
+spare-%: eco-sources
+	$(MAKE) --no-print-directory $(SPARE_VARS) $*
+
+.PHONY: spare-final-checks spare-borders
+spare-final-checks: eco-sources
+	$(MAKE) --no-print-directory $(SPARE_VARS) $(SPARE_CHECKS) checks
+
+# The times at the kept units' ports, from a synthesis of the patched RTL
+# that reads none. Written once and committed; every later synthesis of a
+# changed text reads them.
+spare-borders: eco-sources
+	@mkdir -p $(ROOT)/build/borders
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(ECO_RTL)" SYNTH_SDC=$(ROOT)/constraints/$(TOP)_1100_flow.sdc \
+	  SYNTH_OUT=$(ROOT)/build/borders SYNTH_THREADS=$(THREADS) $(UNITS_BORDERS_COMMAND) > $(ROOT)/build/borders/synth.log 2>&1 || \
+	  { tail -20 $(ROOT)/build/borders/synth.log; exit 1; }
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -623,32 +668,6 @@ drc-clips: $(LOG_ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
 	  --boxes $(DRC_CLIPS_DIR)/boxes.txt > $(DRC_CLIPS_DIR)/wires.txt
 	python3 $(ROOT)/scripts/drc_clips.py --base $(ECO_RESULTS)/6_final.gds --eco $(LOG_ECO_RESULTS)/6_final.gds \
 	  --targets $(DRC_CLIPS_DIR)/boxes.txt --deck $(DRC_DECK) --work $(DRC_CLIPS_DIR) --jobs 6
-
-# Release 1.1's RTL synthesized by the frozen script under small changes of
-# the error log (tests/cases/synth_perturb), and the ECO's patched RTL, each
-# held to the base synthesis: the same bytes, or the encoder registers whose
-# cones changed form (runs/r24_equiv_attempts.rst, section 4)
-PERTURB_DIR   := $(ROOT)/build/synth_perturb
-PERTURB_CASES := $(sort $(wildcard $(ROOT)/tests/cases/synth_perturb/*.patch))
-PERTURB_CONES  = python3 $(ROOT)/scripts/cone_twins.py --layout $(NETLIST) --summary \
-                 --match '\.g_encode\[[0-9]+\]\.u_lane\.codeword\[' --models $(CELL_MODELS) $(MACRO_MODELS)
-.PHONY: synth-perturb
-synth-perturb: $(NETLIST) $(ECO_NETLIST)
-	@test -n "$(PERTURB_CASES)" || { echo "synth-perturb: no cases"; exit 1; }
-	@for patch in $(PERTURB_CASES); do \
-	  name=$$(basename $$patch .patch); dir=$(PERTURB_DIR)/$$name; \
-	  rm -rf $$dir; mkdir -p $$dir/out; cp -r $(ROOT)/rtl $$dir/; \
-	  patch -p1 --no-backup-if-mismatch -s -d $$dir < $$patch || exit 1; \
-	  SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(patsubst $(ROOT)/%,$$dir/%,$(RTL))" SYNTH_SDC=$(FLOW_SDC) \
-	    SYNTH_OUT=$$dir/out SYNTH_THREADS=$(THREADS) $(SYNTH_COMMAND) > $$dir/synth.log 2>&1 || \
-	    { tail -20 $$dir/synth.log; exit 1; }; \
-	  if cmp -s $$dir/out/$(TOP).synth.v $(NETLIST); then \
-	    echo "synth-perturb: $$name: the base netlist, byte for byte"; \
-	  else \
-	    echo "synth-perturb: $$name:"; $(PERTURB_CONES) --synth $$dir/out/$(TOP).synth.v || exit 1; \
-	  fi; \
-	done
-	@echo "synth-perturb: the ECO's patched RTL:"; $(PERTURB_CONES) --synth $(ECO_NETLIST)
 
 # The script on small cases: a regrouped tree passes, a tree that leaves out
 # a register and a points file with a line it can't read must fail

@@ -20,6 +20,11 @@ set reg_chain   31
 
 global_placement -density [place_density_with_lb_addon] -skip_routability
 
+# Spare cells, where the variant has them, join the chains below.
+if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
+  source $::env(SPARE_CELLS_TCL)
+}
+
 # ============================================================================
 # Clock domains and synchronizers
 # ============================================================================

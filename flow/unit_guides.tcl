@@ -9,9 +9,10 @@
 # region for the FIFOs as well lengthened the placed wire by 38% (r20); with
 # the queues held, the placer takes the FIFOs to the north corners by the
 # fabric pins. The region is inclusive: the queue's cells must stay inside,
-# other cells may share it. Members are found by instance name after the
-# scan swap, which makes new instances, so only named registers and clock
-# gates join. Their logic follows by wire length.
+# other cells may share it. Members are the queue's registers and clock
+# gates, found by instance name after the scan swap; their logic follows by
+# wire length. A netlist with the units kept names the queue's logic too, and
+# with it inside, the region filled to its edges (release 1.4's first run).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -63,7 +64,8 @@ foreach {unit module boxes} $regions {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match "u_sub_${subchannel}.${module}.*" [$inst getName]]} {
+      if {[string match "u_sub_${subchannel}.${module}.*" [$inst getName]] &&
+          [regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
         $group addInst $inst
         incr members
       }
