@@ -405,6 +405,16 @@ spare-%: eco-sources
 spare-final-checks: eco-sources
 	$(MAKE) --no-print-directory $(SPARE_VARS) $(SPARE_CHECKS) checks
 
+# The layout's views written with the base's constraints at 941 ps, checked
+# and compared with release 1.1's, for a parent at 1.0625 GHz
+SPARE_941_VARS := FUNC_SDC=$(ROOT)/constraints/$(TOP)_func.sdc SHIFT_SDC=$(ROOT)/constraints/$(TOP)_shift.sdc \
+                  HANDOFF=$(ROOT)/build/handoff_1100_spare_941 VIEW_WORK=$(ROOT)/build/views_1100_spare_941 \
+                  VIEWS_BASE=$(ROOT)/build/handoff
+.PHONY: spare-views-941
+spare-views-941: eco-sources
+	$(MAKE) --no-print-directory $(SPARE_VARS) $(SPARE_941_VARS) views-check
+	$(MAKE) --no-print-directory $(SPARE_VARS) $(SPARE_941_VARS) views-compare
+
 # The times at the kept units' ports, from a synthesis of the patched RTL
 # that reads none. Written once and committed; every later synthesis of a
 # changed text reads them.
@@ -589,16 +599,19 @@ clock-report: $(LAYOUT_RESULTS)/6_final.odb
 	done
 
 # Every stage from the checkout to the GDS of release 1.1, its error log
-# ECO (release 1.2) and the 1,100 MHz grade (release 1.3), then the sign-off
-# command on each of the three layouts, the project's own checks on each
-# (the ECO's and the grade's equivalence against the patched RTL), and the
-# hand-off views of each with their check, and the grade's views compared
-# with release 1.1's, whose LEF they must equal byte for byte (views-compare
-# leaves its list in build/views_1100_eco/compare.txt). The final DEFs of releases 1.1
-# and 1.2 must equal those of runs r22 and r24 (runs/layouts.sha256, written
-# by sha256sum on them). Each part runs, and the target fails if any of
-# them failed. SIGNOFF_ARGS passes options to the command: --record writes
-# the runs' figures to runs/signoff.csv, to be committed.
+# ECO (release 1.2), the 1,100 MHz grade (release 1.3) and its ECO-ready
+# layout (release 1.4), then the sign-off command on each of the four
+# layouts, the project's own checks on each (the equivalence of 1.2, 1.3 and
+# 1.4 against the patched RTL, and the spare check on 1.4), and the hand-off
+# views of each with their check. The views of 1.3 are compared with 1.1's
+# and those of 1.4 with 1.3's, and both LEFs must equal 1.1's byte for byte
+# (views-compare leaves its lists in build/views_1100_eco/compare.txt and
+# build/views_1100_spare_eco/compare.txt). The final DEFs of releases 1.1,
+# 1.2 and 1.3 must equal those of runs r22, r24 and g04
+# (runs/layouts.sha256, written by sha256sum on them). Each part runs, and
+# the target fails if any of them failed. SIGNOFF_ARGS passes options to the
+# command: --record writes the runs' figures to runs/signoff.csv, to be
+# committed.
 SIGNOFF_OUT  := $(ROOT)/build/signoff/full
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -608,12 +621,13 @@ LOG_ECO_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=log-eco CHECK_ODB=$(LOG_ECO_RE
                   XCHECK_DESIGN=netlist EQUIV_RTL="$(ECO_RTL)" SYNTH_STAGES=$(ECO_SYNTH)/stages \
                   SCAN_RECORD=$(LOG_ECO_RESULTS)/scan_chains.txt
 ECO_CONFIG   := $(ROOT)/signoff/$(TOP)_$(ECO_VARIANT).toml
-signoff: eco log-eco grade-eco
+signoff: eco log-eco grade-eco spare-eco
 	@status=0; \
-	(cd $(ROOT) && sha256sum -c runs/layouts.sha256) || { echo "signoff: a final DEF of r22 or r24 changed"; status=1; }; \
+	(cd $(ROOT) && sha256sum -c runs/layouts.sha256) || { echo "signoff: a final DEF of r22, r24 or g04 changed"; status=1; }; \
 	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	(cd $(ROOT) && signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)_$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	(cd $(ROOT) && signoff run $(GRADE_CONFIG) --out $(SIGNOFF_OUT)_1100 -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
+	(cd $(ROOT) && signoff run $(SPARE_CONFIG) --out $(SIGNOFF_OUT)_1100_spare -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report LAYOUT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory grade-clock-report || status=1; \
@@ -628,6 +642,14 @@ signoff: eco log-eco grade-eco
 	cmp $(ROOT)/build/handoff/$(TOP).lef $(ROOT)/build/handoff_1100_eco/$(TOP).lef || \
 	  { echo "signoff: the grade's LEF differs from release 1.1's"; status=1; }; \
 	$(MAKE) --no-print-directory grade-views-compare > /dev/null || status=1; \
+	$(MAKE) --no-print-directory spare-clock-report || status=1; \
+	$(MAKE) --no-print-directory spare-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory spare-final-checks || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
+	$(MAKE) --no-print-directory spare-views-check || status=1; \
+	cmp $(ROOT)/build/handoff/$(TOP).lef $(ROOT)/build/handoff_1100_spare_eco/$(TOP).lef || \
+	  { echo "signoff: release 1.4's LEF differs from release 1.1's"; status=1; }; \
+	$(MAKE) --no-print-directory spare-views-compare > /dev/null || status=1; \
 	exit $$status
 
 .PHONY: log-eco-checks
@@ -755,5 +777,13 @@ test-early-grade: grade-place
 	cd $(ROOT) && signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/results/asap7/$(TOP)/1100/3_place.def \
 	  --out $(CI_OUT)/early_1100
 
-ci: test-model test-cone-twins test-cone-miter test-drc-clips test-function test-function-eco test-function-grade \
-    flow-ci checks test-early test-early-grade
+# Release 1.4's flow through global placement, with its spare groups, and
+# its constraints and taps on that placement. Its design and bench are the
+# grade's.
+.PHONY: test-early-spare
+test-early-spare: spare-place
+	cd $(ROOT) && signoff run $(SPARE_CONFIG) --early $(SPARE_DIR)/results/asap7/$(TOP)/1100_spare/3_place.def \
+	  --out $(CI_OUT)/early_1100_spare
+
+ci: test-model test-cone-twins test-cone-miter test-drc-clips test-spare-check test-unit-compare test-unit-cost \
+    test-function test-function-eco test-function-grade flow-ci checks test-early test-early-grade test-early-spare

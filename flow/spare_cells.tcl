@@ -57,13 +57,22 @@ foreach {unit patterns} $spare_units {
 # The pocket mouths' partial blockages bar fixed cells too. The groups keep
 # clear of them and of the macros' edges, where every wire into a pocket or
 # along a column passes: groups in the 3 um gaps beside the mouths stood in
-# the worst gcells of the first global route (run s06).
+# the worst gcells of the first global route (run s06). They also keep out
+# of the soft channels beside the macro columns, which are there for the
+# routing: with groups in them the first global route left 13 edges over
+# capacity, against 6 without (runs s07 and s08).
 set spare_blockages {}
+set spare_channels  {}
 foreach blockage [$spare_block getBlockages] {
   set box [$blockage getBBox]
-  lappend spare_blockages [format "%.3f,%.3f,%.3f,%.3f" \
+  set words [format "%.3f,%.3f,%.3f,%.3f" \
     [expr {double([$box xMin]) / $spare_dbu}] [expr {double([$box yMin]) / $spare_dbu}] \
     [expr {double([$box xMax]) / $spare_dbu}] [expr {double([$box yMax]) / $spare_dbu}]]
+  if {[$blockage isSoft]} {
+    lappend spare_channels $words
+  } else {
+    lappend spare_blockages $words
+  }
 }
 
 set spare_places $::env(REPORTS_DIR)/spare_places.txt
@@ -73,7 +82,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 puts [exec python3 $::env(SPARE_PLACES_SCRIPT) --def $::env(RESULTS_DIR)/2_floorplan.def \
   --plan $::env(SPARE_PLAN) {*}$spare_lefs --seeds $spare_seeds --blockages $spare_blockages \
-  --clearance $::env(SPARE_CLEARANCE) --out $spare_places]
+  --channels $spare_channels --clearance $::env(SPARE_CLEARANCE) --out $spare_places]
 
 # ============================================================================
 # Cells and ties

@@ -60,6 +60,21 @@ command on the grade's configuration. Row g04_at_941 is the same layout
 judged at 941 ps by a whole run of the sign-off command on a configuration
 that includes the base limits (``g04_at_941.rst``).
 
+Runs s01 to s10 are the ECO-ready layout of release 1.4 at 909 ps, built in
+their own build folder by ``make spare-grt`` and ``make spare-eco``. Synthesis
+keeps the unit boundaries, all thirteen units in s01 to s04 and eight from s05
+on, and spare cell groups are placed through the core after the first
+placement. Runs s01 to s06 stopped at global routing, and s07 and s08 went on
+to the final stage, of which only s07's spare check was read. Their setup
+figure is the flow's own at global routing after the stage's repair (``make
+spare-timing STAGE=5_1_grt`` reads +10.7 ps on s07), and the edges in brackets
+are those at the end of global routing. Their cells are the placed cells at
+global routing without taps, so they are not comparable with the cells of the
+rows above, and the area is given where ``make spare-timing`` was read on that
+stage. Row s04 gives the first of its two tries. Runs s09 and s10 were
+judged by whole runs of the sign-off command, and s10 is the layout of
+release 1.4.
+
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
 over the slow and fast corners from r06. The overflow column gives the
@@ -103,6 +118,14 @@ g02_slvt_tree                global rt   +22.2   0       --     -- (46)         
 g03_log_region               global rt   +12.9   0       --     -- (65)         --       10,380    61,330
 g04_pocket_mouths            sign-off    +29.4   0       +4.3   0.0974 (2)      0 / 0    10,412    61,490
 g04_at_941                   sign-off    +61.4   0       +4.3   0.0974 (2)      0 / 0    10,412    61,490
+s01_first_spare_layout       global rt   +34.3   --      --     -- (11)         --       --        --
+s02_queue_region_registers   global rt   +22.9   --      --     -- (14)         --       --        --
+s03_spare_clearance          global rt   +21.9   --      --     -- (9)          --       --        61,418
+s04_mouth_caps               global rt   --      --      --     -- (12)         --       --        --
+s05_fewer_kept_units         global rt   +36.0   --      --     -- (2)          --       --        61,247
+s06_high_effort              global rt   +41.9   --      --     -- (13)         --       --        60,866
+s07_groups_off_mouths        ECO, GDS    +34.6   0       --     -- (1)          --       10,564    60,708
+s08_channels_open            ECO, GDS    +26.6   --      --     -- (7)          --       --        --
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis

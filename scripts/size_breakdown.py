@@ -32,7 +32,7 @@ import argparse
 import re
 import sys
 
-KINDS = ["logic", "tap", "tie", "clock", "port", "repair", "hold"]
+KINDS = ["logic", "tap", "tie", "clock", "port", "repair", "hold", "spare"]
 HOLD_CLASSES = ["scan", "memory", "port", "register"]
 HOLD_TITLES = {
     "scan": "scan input (SI of SDFH*)",
@@ -99,6 +99,8 @@ def kind_of(name, master, clock, synthesized):
         return "fill"
     if master.startswith("TAPCELL"):
         return "tap"
+    if name.startswith("spare_"):
+        return "spare"
     if name in synthesized:
         return "logic"
     if clock or CLOCK_NAME.match(name):

@@ -23,6 +23,8 @@ import numpy as np
 
 SAMPLE_STEP = 1.0
 ROUNDS = 40
+GROUP_ROWS = 4
+STARTS = 6
 
 # ============================================================================
 # Inputs
@@ -122,19 +124,23 @@ def free_samples(rows, blocked, dbu, row_height):
     return np.concatenate(points)
 
 
-def spread(points, seeds, count):
+def spread(points, placeable, seeds, count, start=0):
     xs, ys = points[:, 0], points[:, 1]
     u, v = xs + ys, xs - ys
+    candidates = np.flatnonzero(placeable)
 
     def nearest_sample(x, y):
-        return int((np.abs(xs - x) + np.abs(ys - y)).argmin())
+        return int(candidates[(np.abs(xs[candidates] - x) + np.abs(ys[candidates] - y)).argmin()])
 
     centres = [nearest_sample(x, y) for x, y in seeds]
     distance = np.min([np.abs(xs - xs[c]) + np.abs(ys - ys[c]) for c in centres], axis=0)
     while len(centres) < count:
         farthest = int(distance.argmax())
-        centres.append(farthest)
-        distance = np.minimum(distance, np.abs(xs - xs[farthest]) + np.abs(ys - ys[farthest]))
+        if len(centres) == len(seeds) and start:
+            farthest = int(np.argsort(distance)[-1 - start])
+        centre = nearest_sample(xs[farthest], ys[farthest])
+        centres.append(centre)
+        distance = np.minimum(distance, np.abs(xs - xs[centre]) + np.abs(ys - ys[centre]))
 
     for _ in range(ROUNDS):
         index = np.array(centres)
@@ -188,28 +194,30 @@ class Row:
 
 
 def pack(group_cells, centre, by_y, row_height, dbu):
-    half = sum(cell[-1] for cell in group_cells) / 2
-    first, second, taken = [], [], 0
-    for cell in group_cells:
-        (first if taken < half else second).append(cell)
-        taken += cell[-1]
+    rows_of = [[] for _ in range(GROUP_ROWS)]
+    widths = [0] * GROUP_ROWS
+    for cell in sorted(group_cells, key=lambda cell: -cell[-1]):
+        shortest = widths.index(min(widths))
+        rows_of[shortest].append(cell)
+        widths[shortest] += cell[-1]
     cx, cy = centre
     reach = 10 * dbu
-    for y in sorted(by_y, key=lambda y: abs(y + row_height - cy)):
-        if y + row_height not in by_y:
+    middle = (GROUP_ROWS * row_height) // 2
+    for y in sorted(by_y, key=lambda y: abs(y + middle - cy)):
+        if any(y + level * row_height not in by_y for level in range(GROUP_ROWS)):
             continue
         spans = []
-        for level, cells in ((y, first), (y + row_height, second)):
+        for level, cells in enumerate(rows_of):
             width = sum(cell[-1] for cell in cells)
             best = None
-            for row in by_y[level]:
+            for row in by_y[y + level * row_height]:
                 x1 = row.nearest_span(cx, width)
                 if x1 is not None and (best is None or abs(x1 + width / 2 - cx) < abs(best[1] + width / 2 - cx)):
                     best = (row, x1)
             if best is None or abs(best[1] + width / 2 - cx) > reach:
                 break
             spans.append((best[0], best[1], cells))
-        if len(spans) < 2:
+        if len(spans) < GROUP_ROWS:
             continue
         places = []
         for row, x1, cells in spans:
@@ -236,6 +244,7 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--clearance", type=float, default=0.0, help="spare cells stay so far outside each macro halo and blockage (um)")
     parser.add_argument("--blockages", default="", help="placement blockages in um, as x1,y1,x2,y2 ...")
+    parser.add_argument("--channels", default="", help="soft blockages that spare cells keep out of, without clearance")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -254,8 +263,18 @@ def main():
     if len(seeds) > count:
         fail(f"{len(seeds)} unit places for {count} groups")
 
+    blockages = [tuple(round(float(value) * dbu) for value in word.split(",")) for word in args.blockages.split()]
+    clearance = round(args.clearance * dbu)
+    cleared = [(x1 - clearance, y1 - clearance, x2 + clearance, y2 + clearance) for x1, y1, x2, y2 in blocked + blockages]
+    cleared += [tuple(round(float(value) * dbu) for value in word.split(",")) for word in args.channels.split()]
+
     points = free_samples(row_lines, blocked, dbu, row_height)
-    centres, worst = spread(points, seeds, count)
+    placeable = np.ones(len(points), bool)
+    for x1, y1, x2, y2 in cleared:
+        placeable &= ~((points[:, 0] > x1 - 3 * dbu) & (points[:, 0] < x2 + 3 * dbu) &
+                       (points[:, 1] > y1 - dbu // 2) & (points[:, 1] < y2 + dbu // 2))
+    centres, worst = min((spread(points, placeable, seeds, count, start) for start in range(STARTS)),
+                         key=lambda result: result[1])
     print(f"spare_places: {count} groups, farthest free site {worst / dbu:.2f} um from a group "
           f"(plan {distance:.2f} um for any kind)")
 
@@ -267,9 +286,6 @@ def main():
         for row in rows:
             if row.y < y2 and row.y + row_height > y1:
                 row.block(x1, x2)
-    blockages = [tuple(round(float(value) * dbu) for value in word.split(",")) for word in args.blockages.split()]
-    clearance = round(args.clearance * dbu)
-    cleared = [(x1 - clearance, y1 - clearance, x2 + clearance, y2 + clearance) for x1, y1, x2, y2 in blocked + blockages]
     for x1, y1, x2, y2 in cleared:
         for row in rows:
             if row.y < y2 and row.y + row_height > y1:
@@ -288,6 +304,22 @@ def main():
         places = pack(cells, centre, by_y, row_height, dbu)
         for kind, index, master, x, y, orient in places:
             lines.append(f"{group:02d} {kind} {index} {master} {x} {y} {orient}")
+
+    # Every kind that each group holds, against the plan, from the cells' centres
+    kinds = {}
+    for line in lines:
+        group, kind, index, master, x, y, orient = line.split()
+        if kind == "tie" or any(k == kind and g is not None for k, _, _, g in plan):
+            continue
+        kinds.setdefault(kind, []).append((int(x) + round(sizes[master][0] * dbu) / 2, int(y) + row_height / 2))
+    for kind, places in sorted(kinds.items()):
+        spots = np.array(places)
+        nearest = np.full(len(points), np.inf)
+        for x, y in spots:
+            nearest = np.minimum(nearest, np.abs(points[:, 0] - x) + np.abs(points[:, 1] - y))
+        if nearest.max() > distance * dbu:
+            fail(f"a free site lies {nearest.max() / dbu:.2f} um from the nearest {kind}, over the plan's {distance:.2f} um")
+    print(f"spare_places: every kind within {distance:.2f} um of every sampled free site")
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")

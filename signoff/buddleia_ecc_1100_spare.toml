@@ -41,8 +41,8 @@ max    = 27.4
 figure = "memory_power_mw"
 value  = "macro_power_mw"
 
-# The grade's 59,870 placed cells and the 1,066 planned spare cells (56
+# The grade's 59,870 placed cells and the 1,142 planned spare cells (60
 # groups of 19 and two flip-flops on clk_reg), tie cells included
 [[goal]]
 figure = "placed_cells"
-max    = 60936
+max    = 61012
