@@ -160,6 +160,14 @@ release 1.1's parity trees, and with them the points that the sign-off
 equivalence would match; of the 128 registers that move, it proves 116 and
 leaves the 12 of the table in section 2 undecided.
 
+Release 1.4 changed the target: its cases now apply to the patched RTL,
+which release 1.4's synthesis builds with the units kept, and the netlists
+are compared unit by unit (specification, section 14.2). With the units
+kept, every case leaves the cones of all 640 encoder registers as they
+were, but the subchannel's own logic, which holds the error log, is built
+anew. The layouts of releases 1.1 and 1.2 keep the flat synthesis, so this
+does not bear on the item above.
+
 5 The conflicts that the cones need
 ===================================
 

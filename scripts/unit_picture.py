@@ -52,6 +52,8 @@ TOP_TAG = "registers, CDC"
 
 ADDED_COLOUR   = "#b8b2ae"
 UNKNOWN_COLOUR = "#000000"
+SPARE_COLOUR   = "#d62728"
+SPARE_NAME     = re.compile(r"^spare_g\d+_")
 MACRO_COLOUR   = "#f2f2f2"
 
 # Pattern, colour and legend text of each interface
@@ -452,7 +454,8 @@ def median(values):
 def draw(layout, masters, cells, macros, counts, places, source, out):
     added = len(UNITS)
     unknown = len(UNITS) + 1
-    colours = [colour for _, _, colour, _ in UNITS] + [ADDED_COLOUR, UNKNOWN_COLOUR]
+    spare = len(UNITS) + 2
+    colours = [colour for _, _, colour, _ in UNITS] + [ADDED_COLOUR, UNKNOWN_COLOUR, SPARE_COLOUR]
 
     die_left, die_bottom, die_right, die_top = (value * layout.scale for value in layout.die)
     layout.die_left = die_left
@@ -569,6 +572,8 @@ def draw(layout, masters, cells, macros, counts, places, source, out):
         entries.append((ADDED_COLOUR, f"added by the layout: clock tree, buffers, hold  {counts[added]:,}"))
         if counts[unknown]:
             entries.append((UNKNOWN_COLOUR, f"no unit found  {counts[unknown]:,}"))
+        if counts[spare]:
+            entries.append((SPARE_COLOUR, f"spare cells, groups of four rows  {counts[spare]:,}"))
         column_width = die_width / 3
         for number, (colour, text) in enumerate(entries):
             left = x0 + column_width * (number % 3)
@@ -629,7 +634,8 @@ def main():
     label = assign_units(layout, masters, drawn)
     added = len(UNITS)
     unknown = len(UNITS) + 1
-    counts = [0] * (len(UNITS) + 2)
+    spare = len(UNITS) + 2
+    counts = [0] * (len(UNITS) + 3)
     named = [0] * len(UNITS)
     unmatched = 0
     places = {}
@@ -642,6 +648,10 @@ def main():
             continue
         plain = name.replace("\\", "")
         hierarchical = "." in plain
+        if SPARE_NAME.match(plain):
+            counts[spare] += 1
+            cells.append((master, x, y, orient, spare))
+            continue
         if not hierarchical and not SYNTHESIZED.match(plain):
             kind = added
         elif label[number] is None:
@@ -680,6 +690,7 @@ def main():
         print(f"  {text:40s} {counts[number]:7d}")
     print(f"  {'added by the layout':40s} {counts[added]:7d}")
     print(f"  {'no unit found':40s} {counts[unknown]:7d}")
+    print(f"  {'spare cells':40s} {counts[len(UNITS) + 2]:7d}")
     print(f"{'macros':42s} {len(macros):7d}")
     print(f"{'pins':42s} {len(layout.pins):7d}")
     print(f"{'cells without a LEF size':42s} {missing:7d}")
