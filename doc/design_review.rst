@@ -156,3 +156,56 @@ covers it, and what that test or run found.
        ``SIGNOFF FAIL`` are recorded
        (not needed: every target of the grade was met on run g04, its fourth run, and the
        grade ended with ``SIGNOFF PASS``)
+
+3 The ECO-ready layout
+======================
+
+The plan of release 1.4 (a layout of the grade with unit-kept synthesis and spare cells) was
+reviewed before the work began, and five faults were found. The rows give each failing case and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - ID
+     - Failing case
+     - Covered by
+   * - S1
+     - A spare flip-flop off the chains fails both scan checks on the base, and a plain flip-flop
+       taken into use breaks full scan.
+     - the spare flip-flops are ``SDFHx1`` scan flip-flops stitched into the chains by place
+       (``flow/spare_cells.tcl`` before the stitch). On the final layout of run s10 the spare
+       check traced all 32 chains, 16,501 scan flip-flops on them, the 122 spares among them,
+       and the project's scan shift check passed through every chain (every flip-flop holds its bit after 594 edges)
+   * - S2
+     - The perturbation cases applied only to 1.1's text, and the target passed with 128 parity
+       cones changed.
+     - the cases rebased on the patched RTL (``tests/cases/synth_perturb``), and the unit-by-unit
+       comparison of ``make synth-perturb``. ``make synth-perturb-flat`` sees it fail on the flat
+       synthesis (23 units beside the error log changed). On the unit-kept synthesis it fails
+       too: every logic case leaves the other kept units' netlists as they were, the encode
+       lanes among them, but rebuilds the subchannel's own logic, which holds the error log, and
+       one or two cells of the top level (section 14.6 of the specification). This stays open
+   * - S3
+     - A distance measured to a row is met by one column of groups, leaving the far edge 200 um
+       from a spare.
+     - the spare check's distance from every free site to the nearest spare of each kind, on the
+       final DEF (at most 24.06 um against 25 um). ``make spare-check-mutants`` sees it fail
+       with group 05 deleted (31.8 um, and its count)
+   * - S4
+     - The floorplan check allows about 265 um2 more synthesized cells, fewer than the cell
+       goal's margin of 2,054.
+     - the cost by unit (``make unit-cost``, specification section 14.2): the kept units add
+       24.5 um2 and 1,683 cells to the flat synthesis, and the floorplan check passed
+       (starting utilization 48.29%, within 1% of 48%). The cells, not the area, bound the plan: with all thirteen units kept the
+       layout went over its cell goal, so five units were folded into the subchannel's own
+       logic (run s05), and the layout of release 1.4 ends at 60,689 placed cells against the
+       goal of 61,012
+   * - S5
+     - Kept boundaries still pass constants, and a module is rebuilt when its neighbours' port
+       times move.
+     - every kept unit built once with the ports of its text (``set_keep_hierarchy -ports``),
+       against the base's port times in ``tools/synth_borders.txt``; constants at kept ports
+       take tie cells in the parent. ``make synth-perturb`` shows that siblings keep their cells,
+       and that the parent of a changed unit does not (S2)

@@ -15,8 +15,8 @@ one DDR5 channel, its six SRAM macros and its scan chains, and runs at 1.0625 GH
 interface specification, and the design in the Buddleia-ECC specification. This datasheet
 describes release 1.1, whose figures come from layout run r22 and its sign-off run unless a row
 names another source, and release 1.2, an ECO on that layout (run r24). Section 10 gives what
-changed from release 1.0 to 1.1 and from 1.1 to 1.2, and the 1,100 MHz grade of release 1.3
-(run g04).
+changed from release 1.0 to 1.1 and from 1.1 to 1.2, the 1,100 MHz grade of release 1.3
+(run g04), and its ECO-ready layout of release 1.4 (run s10) with its spare cells.
 
 ======================= ==============================================
 Item                    Value
@@ -415,3 +415,128 @@ parent does the following.
   views, 3,892 figures at SS and 2,103 at FF are worse by more than 1% of the 941 ps period
   (9.41 ps), on the same buses and by the same largest changes as at 909 ps, within the port
   budgets that the sign-off run held at 941 ps.
+
+10.4 Release 1.4, the ECO-ready layout of the grade
+---------------------------------------------------
+
+Release 1.4 is a new layout (run s10) of the 1,100 MHz grade, made so that a fix after the
+parent's tapeout can change metal only. Its function, clock, die, pins, ports, memories, modes
+and latencies are release 1.3's, and its LEF equals release 1.1's byte for byte, so it takes
+1.3's place and grid connection unchanged. Its synthesis keeps the boundaries of the units (the
+Buddleia-ECC specification, section 14.2), and 60 groups of spare cells stand through the core.
+``make spare-handoff`` builds its views into ``build/handoff_1100_spare_eco/`` with the same
+files and method as section 2, and ``make spare-views-check`` holds them to the layout.
+
+The parent must take 1.4's models and SPEF in place of 1.3's, because the layout is new.
+``make spare-views-compare`` lists every figure that moved by more than 1% of the period
+(9.09 ps) against 1.3's views. They are counted below.
+
+==================================== ========== ========== ==============================================
+Figure                               SS         FF         Largest change, SS
+==================================== ========== ========== ==============================================
+Setup at an input                    267        90         +76.0 ps, ``rst_core_n``
+Hold at an input                     1,832      813        +108.2 ps, ``sch_b_cmd_op[1]``
+Clock-to-output, late                1,476      551        +128.3 ps, ``scan_out[14]``
+Clock-to-output, early (shorter)     505        338        -140.5 ps, ``reg_rdata[0]`` (``clk_reg``)
+Input capacitance, grown over 10%    447        442        +1.2 fF, ``fab_b_rd_ready``
+Insertion delay at ``clk_core``      4          --         +19.3 ps, ``max_clock_tree_path``, rise
+==================================== ========== ========== ==============================================
+
+The clock tree reaches the 120 spare flip-flops of ``clk_core`` besides the design's own, and
+its insertion delays in the models at the ``clk_core`` pin grew by 16 to 19 ps at SS and 6 to 9 ps
+at FF against release 1.3's. Most of the moved port figures follow from it: hold at the inputs
+and the late clock-to-output grow with the insertion delay, and the input and output paths were
+placed and repaired anew. The table gives the insertion delays in ps.
+
+=============================================== ============ ============ ============ ============
+Figure                                          SS, 1.3      SS, 1.4      FF, 1.3      FF, 1.4
+=============================================== ============ ============ ============ ============
+``max_clock_tree_path``, rise                   267.4        286.8        172.2        178.3
+``max_clock_tree_path``, fall                   276.1        292.5        181.3        187.6
+``min_clock_tree_path``, rise                   207.0        223.1        131.5        140.0
+``min_clock_tree_path``, fall                   211.8        229.1        136.7        144.9
+=============================================== ============ ============ ============ ============
+
+The parent therefore balances its tree to 1.4's insertion delay, or times the block flat with
+its SPEF, and checks hold into the block and behind its outputs again at FF.
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds the cells below, all RVT. Group 00 stands at the register port and also holds
+two flip-flops on ``clk_reg``. The kit has no multiplexer cell, so an AO22 with a spare inverter
+on one select input stands in for one.
+
+============== ============================= ========= =======
+Kind           Cell                          Per group Total
+============== ============================= ========= =======
+Inverter       ``INVx2_ASAP7_75t_R``         2         120
+Buffer         ``BUFx2_ASAP7_75t_R``         1         60
+NAND2, NOR2    ``NAND2x1``, ``NOR2x1``       1 each    120
+AND2, OR2      ``AND2x2``, ``OR2x2``         1 each    120
+AOI21, OAI21   ``AOI21x1``, ``OAI21x1``      1 each    120
+AOI22, OAI22   ``AOI22x1``, ``OAI22x1``      1 each    120
+AO21           ``AO21x1_ASAP7_75t_R``        1         60
+AO22           ``AO22x1_ASAP7_75t_R``        2         120
+XOR2, XNOR2    ``XOR2x1``, ``XNOR2x1``       1 each    120
+Flip-flop      ``SDFHx1_ASAP7_75t_R``        2         120
+Tie            ``TIELOx1_ASAP7_75t_R``       1         60
+Flip-flop      ``SDFHx1_ASAP7_75t_R``        2 (00)    2
+============== ============================= ========= =======
+
+Instances are named ``spare_g<group>_<kind><n>``, as in ``spare_g07_mux1``, and the tie net
+``spare_g<group>_tie``. Every free placement site lies within 25 um, in Manhattan distance, of a
+spare of every kind (24.06 um at most on this layout, ``make spare-check``). Groups 00 to 04
+stand at the register port, the two error logs and the two expected queues. The places of all
+groups (the lower left corner of each group's four rows, in um) are listed below.
+
+=====  =======  =======  =====  =======  =======  =====  =======  =======  =====  =======  =======
+Group  x        y        Group  x        y        Group  x        y        Group  x        y
+=====  =======  =======  =====  =======  =======  =====  =======  =======  =====  =======  =======
+00     56.646   65.070   15     196.992  55.080   30     56.970   109.080  45     185.004  135.270
+01     76.950   86.400   16     200.016  113.130  31     154.008  115.560  46     131.112  94.770
+02     134.082  87.480   17     12.960   108.270  32     140.994  156.330  47     71.982   2.700
+03     25.974   81.000   18     12.960   41.310   33     56.970   44.820   48     181.008  74.250
+04     177.120  87.210   19     87.966   19.980   34     154.008  47.250   49     208.008  34.560
+05     199.422  8.370    20     65.988   154.980  35     32.994   56.160   50     80.946   80.190
+06     104.976  7.290    21     3.996    64.260   36     173.016  45.900   51     88.992   157.140
+07     197.964  155.790  22     205.092  76.410   37     7.992    91.530   52     31.968   122.580
+08     11.988   154.980  23     170.964  5.940    38     137.970  3.510    53     47.952   75.600
+09     113.994  154.980  24     154.008  63.720   39     79.974   93.150   54     181.008  110.970
+10     2.970    17.280   25     124.578  19.980   40     39.960   5.940    55     208.008  133.650
+11     154.008  28.890   26     168.966  156.870  41     169.992  136.080  56     163.080  92.340
+12     56.970   128.790  27     39.960   96.390   42     132.084  81.000   57     3.996    131.490
+13     154.008  132.300  28     187.002  27.000   43     35.964   27.540   58     201.096  95.850
+14     58.968   25.920   29     27.000   145.530  44     40.986   152.550  59     15.984   10.530
+=====  =======  =======  =====  =======  =======  =====  =======  =======  =====  =======  =======
+
+What an ECO on this base may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO on this layout keeps every cell, its place and its orientation, the clock tree's
+cells, the pins and the supply grid. It may reconnect pins and reroute nets on M1 to M7 and their
+vias:
+
+- A spare gate's inputs leave its tie net for the logic nets of the fix, and its output drives
+  the fix's loads. A gate that the fix no longer needs is cut from its nets and left in place.
+- A spare flip-flop's D leaves the tie net and its QN drives the fix's loads. It stays on its
+  chain and on its clock, ``clk_core`` ahead of every clock gate (``clk_reg`` for the two of
+  group 00). It has no reset, so a reset or an enable is built from spare gates (an AND2 or NOR2,
+  an AO22 with an inverter).
+- Scan order and chain lengths do not change, so the parent's scan patterns stay valid as far as
+  the fix leaves the captured logic unchanged. The chain file of the hand-off stays as it is.
+- Every path through a changed net is timed again, at both corners, with the new SPEF. The wires
+  to and from a spare 25 um away add up to about 45 ps at SS.
+
+A change that needs more spares of one kind than lie within reach, a resized cell, a new clock
+gate or a change of the clock tree needs new base layers.
+
+Release 1.4's layout also serves a 1.0625 GHz parent in release 1.1's place. At 941 ps the
+configuration ``buddleia_ecc-spare`` with the base's limits ended with ``SIGNOFF PASS`` (29
+passed, setup +87.6 ps at SS, hold +4.4 ps at FF, cell power 20.65 mW; record s10_at_941 of the
+runs folder). ``make spare-views-941`` builds its views with 1.1's constraints into
+``build/handoff_1100_spare_941/``; their LEF equals 1.1's, and against 1.1's views 3,623 figures
+at SS and 1,949 at FF are worse by more than 1% of the period (9.41 ps), with insertion delays
+at the ``clk_core`` pin 12.3 to 17.0 ps above 1.1's at SS. Such a parent takes these views,
+balances its tree to their insertion delays or times the block flat with the SPEF, and times
+every path into and out of the block again, hold at FF included.

@@ -1211,3 +1211,288 @@ The command-ready input path and the error log, the two classes nearest the marg
 budget, keep 29.4 ps and more of setup after the flow's repair. The grade adds 797 placed cells
 to release 1.1's, most of them repair and hold cells, and 0.72 mW of cell power, in proportion
 to the clock.
+
+14 Release 1.4: an ECO-ready layout of the grade
+================================================
+
+14.1 Purpose
+------------
+
+The parent chip takes the block as a hard macro, and a fix after its tapeout may change metal
+only. Release 1.4 is a new layout of the 1,100 MHz grade that allows this. Its function, clock,
+die, pins, ports, memories, modes and latencies are release 1.3's, and its RTL, bench and limits
+are the grade's (section 13). Two things differ. Synthesis keeps the boundaries of the units, so
+that a changed unit can be built again without redrawing the others, and spare cell groups are
+placed through the core, so that a logic change can be wired from cells that are already there.
+The layout itself stays flat. It is built by ``make spare-eco`` into ``build/flow_1100_spare``
+(variants ``1100_spare`` and ``1100_spare_eco``), from the grade's floorplan and settings, with
+``flow/config_1100_spare.mk``.
+
+14.2 Unit-kept synthesis
+------------------------
+
+``tools/synth_units.tcl`` keeps the units listed below. Each is built once with the ports of its
+text, and nothing passes its boundary, neither logic nor a constant. Register names are kept, and
+made-up names rest on what a gate computes, so that a change renames only what it changes. The
+layout reads the flat netlist, whose names begin with each unit's path, and a netlist with the
+units kept is written beside it for comparison.
+
+=============================== ============================== =========
+Unit                            Module                         Instances
+=============================== ============================== =========
+Nibble maps                     ``ecc_remap``                  4
+Decode lanes                    ``ecc_decode_lane``            8
+Line class                      ``ecc_line_class``             2
+Encode lanes                    ``ecc_encode_lane``            8
+Error log                       ``ecc_error_log``              2
+Registers                       ``ecc_regs``                   1
+Register port clock crossing    ``ecc_reg_cdc``                1
+Subchannel's own logic          ``ecc_subchannel``             2
+=============================== ============================== =========
+
+The subchannel's own logic holds the merge, the write schedule, the write buffer, the expected
+queue and the return FIFO. With those five kept as well (runs s01 to s04), the netlist had
+50,617 cells against 47,622 for the flat synthesis of release 1.3, and the layout went over its
+placed-cell goal (section 14.5). The eight units that remain are the ones that the decode and
+encode paths and the logic most likely to change need. The base synthesis of the kept units
+(``make spare-borders``) writes the times at their ports to ``tools/synth_borders.txt``, and
+every later synthesis reads them, so that a unit is not built again because its neighbours' port
+times moved.
+
+Two settings differ from the flat synthesis. The functional mode holds ``scan_mode`` at 0 for
+synthesis (``constraints/buddleia_ecc_units_synth.sdc``). With it free, the reset bypass put
+the kept units' reset ports six to eight nanoseconds late, every unit was built for a clock that
+it could not meet, and synthesis missed the clock by 402 ps. Synthesis also runs at high effort,
+which saves 702 cells against medium effort, most of them inverters at the kept ports. The cost
+against release 1.3's flat synthesis follows, by unit, from ``make unit-cost``. In the flat
+netlist a logic cell counts to the unit of the registers that it drives, so the nibble maps,
+which have no registers, count to the subchannel there.
+
+================  =========  ==========  ==========  ==========  ==========  ========  ========
+Unit              Instances  Kept cells  Kept um2    Flat cells  Flat um2    Cells     um2
+================  =========  ==========  ==========  ==========  ==========  ========  ========
+Nibble maps       4          7,040       909.8       0           0.0         +7,040    +909.8
+Decode lanes      8          6,856       1,235.6     6,875       1,238.9     -19       -3.4
+Line class        2          302         46.7        181         38.4        +121      +8.3
+Encode lanes      8          3,816       665.4       4,030       706.5       -214      -41.1
+Error log         2          3,976       578.2       4,036       578.6       -60       -0.3
+Registers         1          1,049       164.4       801         151.9       +248      +12.5
+Clock crossing    1          523         91.7        490         89.1        +33       +2.6
+Subchannel logic  2          25,682      5,797.0     29,963      6,609.1     -4,281    -812.1
+Top level         --         55          5.2         1,240       57.0        -1,185    -51.8
+Total             --         49,299      9,494.0     47,616      9,469.5     +1,683    +24.5
+================  =========  ==========  ==========  ==========  ==========  ========  ========
+
+The flat netlist's top level holds 1,219 made-up cells that reach no register. The six macros
+(6,692.6 um2) are the same in both and are left out.
+
+The kept boundaries cost 1,683 cells and 24.5 um2, 0.07% of the core, which the floorplan check
+allows (the starting utilization stays within 1% of 48%). Constants that the subchannel drives
+into kept ports need tie cells of their own, and the layout holds 91 of them against release
+1.3's 4. The worst paths across a kept boundary, by synthesis's estimate, are these:
+
+============== ================================================ =================================== ======== ====== ======
+Module         From                                             To                                  Arrival  Needed Slack
+============== ================================================ =================================== ======== ====== ======
+buddleia_ecc   ``rst_reg_n``                                    ``u_reg_cdc/rst_reg``               8940.6   8886.2 -54.4
+buddleia_ecc   ``u_core_reset_sync.reset_align[1]$_DFF_P_/QN``  ``u_sub_a/rst``                     164.7    120.9  -43.7
+ecc_subchannel ``g_encode[0].u_lane/codeword[0]``               ``u_write_map/source[0]``           220.7    210.5  -10.1
+ecc_subchannel ``threshold[0]``                                 ``u_error_log/threshold[0]``        191.7    183.0  -8.7
+buddleia_ecc   ``u_sub_a/sch_free_valid``                       ``sch_a_free_valid``                449.0    443.3  -5.7
+ecc_subchannel ``u_error_log/reg_rdata[1]``                     ``log_rdata[1]``                    192.9    190.4  -2.5
+ecc_reg_cdc    ``scan_en``                                      ``u_request_gate.u_icg/SE``         909.9    910.8  0.9
+ecc_error_log  ``reg_write``                                    ``g_dev[5].u_gate.u_icg/ENA``       731.5    732.6  1.2
+ecc_regs       ``access_addr[8]``                               ``a_log_write``                     351.8    352.9  1.2
+ecc_regs       ``access_addr[5]``                               ``access_rdata[0]$_SDFFE_PP0P_/D``  861.2    862.4  1.2
+============== ================================================ =================================== ======== ====== ======
+
+Times are in ps, on synthesis's estimate with ideal clocks. The two reset paths run through the
+reset nets, whose buffer trees synthesis leaves to the layout. The layout meets every one of
+these paths at sign-off.
+
+14.3 Spare cells
+----------------
+
+The error log ECO of release 1.2 added 25 cells and removed 16. The added ones were 8 inverters,
+2 flip-flops and 15 gates (AO21, AO221, AO32, OA21, OA211, OAI22, AOI21, NAND2, AND2 and OR2),
+11 to 14 a subchannel. Late changes are most likely in the error log, its counters and
+thresholds, the register port, and the command and queue control. The plan (``flow/spare_cells.txt``)
+therefore gives every group 16 gates and 2 flip-flops.
+
+============== ======================== ============ =========
+Kind           Cell                     Per group    Total
+============== ======================== ============ =========
+Inverter       ``INVx2_ASAP7_75t_R``    2            120
+Buffer         ``BUFx2_ASAP7_75t_R``    1            60
+NAND, NOR      ``NAND2x1``, ``NOR2x1``  1 each       120
+AND, OR        ``AND2x2``, ``OR2x2``    1 each       120
+AOI21, OAI21   ``AOI21x1``, ``OAI21x1`` 1 each       120
+AOI22, OAI22   ``AOI22x1``, ``OAI22x1`` 1 each       120
+AO21           ``AO21x1_ASAP7_75t_R``   1            60
+Multiplexer    ``AO22x1_ASAP7_75t_R``   2            120
+XOR, XNOR      ``XOR2x1``, ``XNOR2x1``  1 each       120
+Flip-flop      ``SDFHx1_ASAP7_75t_R``   2            120
+Tie            ``TIELOx1_ASAP7_75t_R``  1            60
+Flip-flop,     ``SDFHx1_ASAP7_75t_R``   2, group 00  2
+``clk_reg``
+============== ======================== ============ =========
+
+The kit has no multiplexer cell, so an AO22 with a spare inverter on one select input stands in
+for one. Every spare is RVT, as most of the design's flip-flops and the ECO's gates are. The
+groups add 1,142 cells and 268 um2 after the floorplan.
+
+Distance
+~~~~~~~~
+
+A spare that is taken into use adds two wires to its path, one to the spare and one back. On the
+signal layers (0.173 fF and 0.032 kOhm per um) an x1 RVT gate at SS adds about 6.5 ps per fF of
+load and an x2 driver about 3.2 ps, so the two wires of length L add about 1.67 L + 0.0056 L^2 ps.
+At 25 um that is 45 ps, 5% of the 909 ps period. Every free placement site outside the macros
+and their halos must therefore lie within 25 um, in Manhattan distance, of a spare of every kind
+that all groups hold. A distance to a row would not do, since groups in one column would serve
+every row. With 56 groups the placement script found a site 25.1 um from the nearest spare of
+one kind, and with 60 groups the final layout has every site within 24.06 um of each kind.
+
+Flip-flops
+~~~~~~~~~~
+
+The spare flip-flops are scan flip-flops of the design's own kind (``SDFHx1``, with no reset).
+They are stitched into the chains by place like every other flip-flop, with D on the group's tie
+net, so that a metal-only ECO reconnects only D and QN and the chains keep their order and
+length. A flip-flop taken into use keeps its place in the chain, and its QN drives both the new
+logic and the next stage. A synchronous reset is built from spare gates. The flip-flops hang on
+the ``clk_core`` net ahead of every clock gate, so that each is clocked on every cycle: an enable
+is built as a multiplexer around it, which serves gated and free-running registers alike, while
+a flip-flop behind one clock gate would serve only that gate's registers. The two flip-flops of
+group 00, beside the register port, hang on ``clk_reg`` and join its chain. The flip-flops are
+not ``dont_touch``, because the tree builder stops on such a sink.
+
+Gates
+~~~~~
+
+Every input of a spare gate is on its group's tie net, and its output stays open. The gates and
+the tie cells are ``dont_touch``, and so is the tie net. No gate is on a chain or on the clock
+tree.
+
+Places
+~~~~~~
+
+``flow/spare_cells.tcl`` runs after the first global placement, before the chains are stitched.
+It takes the mean place of the register port's registers, of each error log and of each expected
+queue, and ``scripts/spare_places.py`` puts groups 00 to 04 there. The other groups are spread
+over the free sites: each new group goes to the site farthest from every group, and then each
+group moves to the middle of the sites nearest to it, in the rotated axes x + y and x - y, until
+nothing moves. Six starts are tried and the best is kept. The groups keep 4 um clear of the
+macros' halos and of the pocket mouths' blockages, and out of the soft channels beside the macro
+columns, because the wires into the pockets and along the columns pass there (runs s06 to s08).
+Each group is packed into four abutting rows at the free sites nearest its place, as FIRM cells,
+and the script fails if any sampled free site lies farther than the plan's distance from a spare
+of any kind.
+
+``make spare-check`` reads the final DEF and checks the count by kind and by group, that every
+gate input is tied and every gate output open, that every spare flip-flop's D is tied and its
+stage on a chain, its clock on ``clk_core`` (``clk_reg`` in group 00), the largest distance from
+every free site to a spare of each kind, and that no spare gate is on a chain or on the clock
+tree. ``make spare-check-mutants`` shows it failing on the final DEF with group 05 deleted (its
+count and the distance, 31.8 um) and with a spare gate's output connected.
+
+14.4 Metal-only ECO on this base
+--------------------------------
+
+A late fix is synthesized from the changed RTL by ``tools/synth_units.tcl``, which reads the
+base's border times. The changed unit's new netlist is mapped onto the spares: each new gate takes
+the nearest unused spare of its kind, and each new register the nearest spare flip-flop of its
+clock, with gates that the change no longer needs left in place and disconnected. The ECO then
+reconnects pins only: spare inputs leave the tie net for their logic nets, spare outputs and the
+changed loads join, and removed logic is cut from its nets. The touched nets are rerouted
+incrementally (global route with ``-start_incremental``, the wires of each touched net destroyed,
+``-end_incremental``, detailed route), as the ECO steps of release 1.2 do. Its sign-off
+configuration takes this layout's final DEF as ``[frozen]`` start and keeps ``base_layers``
+besides the pins, pin order, outline and ports. The script comes with the first such ECO.
+
+A full synthesis of a changed error log does not leave the other units' netlists as they were,
+which such an ECO would need (section 14.6).
+
+14.5 Runs
+---------
+
+The runs are numbered s01 onward and built by ``make spare-grt`` and ``make spare-eco``. Each row
+gives the gcell edges over their adjusted capacity after the first global route and at the end
+of the stage, the setup slack at SS after the stage's repair on estimated wires, and the placed
+cells without taps and macros, at global routing for s03 to s07 and in the final layout for s09
+and s10. Runs s01 to s04 keep all thirteen units, and s05 on the eight above. The records are in
+the runs folder.
+
+======  ==============================================  ========  ========  ==================
+Run     Change                                          Edges     WNS, SS   Cells
+======  ==============================================  ========  ========  ==================
+g04     release 1.3                                     12, 2     +17.2 ps  57,816, final
+s01     thirteen kept units, 56 spare groups            19, 11    +34.3 ps  --
+s02     queue region of registers and clock gates only  17, 14    +22.9 ps  --
+s03     groups 4 um clear of the macro halos            16, 9     +21.9 ps  61,418, global rt
+s04     mouth caps extended or raised (reverted)        23, 12    --        --
+s05     eight kept units                                4, 2      +36.0 ps  61,247, global rt
+s06     high effort                                     14, 13    +41.9 ps  60,866, global rt
+s07     groups clear of the mouths and channels         6, 1      +34.6 ps  60,708, global rt
+s08     channels open to the groups                     13, 7     +26.6 ps  --
+s09     60 groups of four rows, out of the channels     5, 4      +27.5 ps  61,069, final
+s10     no split of tie nets at the floorplan           7, 4      +33.5 ps  60,689, final
+======  ==============================================  ========  ========  ==================
+
+The kept units cost the layout two things. Five of them were folded into the subchannel's own
+logic to bring the cells under the goal (runs s03 and s05), and the spare groups must stay out of
+the places where wires crowd: groups in the 3 um gaps beside the pocket mouths stood in the worst
+gcells of s06, and groups in the soft channels beside the macro columns raised the first route's
+count from 6 to 13 (s07 and s08). Run s07 kept the groups 4 um clear of the channels, which left
+the channels' far sites 37 um from a spare, and the final check failed there. Runs s09 and s10
+differ only in the tie nets of the kept ports: s10 leaves them whole at the floorplan, and
+placement's repair splits them again (91 tie cells against 93). Its placement came out
+otherwise, with 159 fewer clock buffers and 318 fewer hold cells, and it ends 323 cells under the
+goal where s09 ended 57 over. The count thus moves by a few hundred cells between runs that
+differ in little, and s10's margin is of that size.
+
+14.6 Result
+-----------
+
+Run s10 is the layout of release 1.4. Its whole sign-off run at commit 7f1019a passes every check
+(29 passed), and the figures below come from it, the clock from ``make spare-clock-report`` and
+the spare figures from ``make spare-check``. Setup and hold are the worst of both modes at every
+corner.
+
+=============================== ==================== ==================== ====================
+Figure                          Required             g04 (1.3)            s10 (1.4)
+=============================== ==================== ==================== ====================
+Setup, func, SS                 slack >= 0           +29.4 ps             +55.6 ps
+Hold, FF                        slack >= 0           +4.3 ps              +4.4 ps
+Read and write throughput       70,400 MB/s          70,407 MB/s          70,407 MB/s
+Read, partial-write latency     7, 10 cycles         6, 10                6, 10
+Placed cells, no taps           at most 61,012       57,816               60,689
+Spare cells, groups             1,142 in 60          --                   1,142 in 60
+Farthest free site to a spare   at most 25 um        --                   24.06 um
+Cell power, TT, workload        at most 27.4 mW      21.33 mW             21.28 mW
+Memory power, TT, workload      recorded             44.48 mW             44.48 mW
+Static drop, VDD, VSS           at most 3%           2.06%, 2.74%         2.06%, 2.74%
+Port registers off the mean     at most 45 ps        --                   23.0 ps
+Clock slew at registers, TT     at most 60 ps        24.9 ps              25.6 ps
+SLVT share                      at most 28%          5.86%                8.46%
+Starting utilization            48%, within 1%       48.21%               48.29%
+Routed wire                     --                   753,033 um           736,973 um
+=============================== ==================== ==================== ====================
+
+The goal on placed cells is the grade's 59,870 and the 1,142 planned spare cells. The port-register
+figure is the sign-off command's clocks check at SS; release 1.3's record gives the project's
+clock report instead (22.6 ps), which reads 25.6 ps on s10. The spare flip-flops are stitched into
+the chains, which hold 16,501 flip-flops, and the project's scan shift, four-state reset,
+equivalence, floorplan and SLVT checks pass on the final layout.
+
+``make synth-perturb`` fails. Each of its four cases changes the error log's logic, and the
+synthesis of each, which reads the base's border times, leaves the netlists of the other kept
+units byte for byte as they were, the encode lanes among them. But it builds the subchannel's own
+logic anew (105 to 130 cells added, 118 to 138 removed and 940 to 1,874 changed), and changes one
+or two cells of the top level, and in three cases the cones of 16 of the 640 encoder registers,
+which reach into the subchannel's logic, change with it. The build cache's report names the
+cause: a kept module is built again when the netlist of a module inside it changes, and the
+subchannel holds the error log. A rename alone leaves it as it was. A fix in the error log thus
+needs an ECO netlist that takes the subchannel's and the top's cells from the base and only the
+error log's from the new synthesis, which the first ECO's script must do. ``make synth-perturb-flat`` shows the flat
+synthesis failing the same comparison in 23 units.

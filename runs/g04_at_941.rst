@@ -47,7 +47,11 @@ mW.
 
 The g04 column at 909 ps is release 1.3's recorded sign-off run, and the
 r22 column release 1.1's. Cells, wire, drop and the clock are those of the
-same layout, and were not read again, except where the run gives them.
+same layout, and were not read again, except where the run gives them. The
+port registers' clock-report rows come from ``make clock-report`` and
+``make grade-clock-report``, and the sign-off rows from the command's clocks
+check: at 909 ps and for r22 from release 1.4's recorded run, which rebuilt
+both layouts unchanged, and at 941 ps from this run.
 
 =============================  =====================  =====================  =====================
 Figure                         r22 (941 ps)           g04 (909 ps)           g04 (941 ps)
@@ -68,7 +72,8 @@ Combinational logic            4.28 mW                4.42 mW                4.2
 Hold, repair, port buffers     3.08 mW                3.02 mW                2.93 mW
 Memory power                   42.94 mW               44.48 mW               42.95 mW
 Drop, VDD, VSS                 2.00%, 2.66%           2.06%, 2.74%           1.99%, 2.65%
-Port registers off the mean    21.9 ps                22.6 ps                22.2 ps
+Port registers, clock report   21.9 ps                22.6 ps                --
+Port registers, sign-off       20.7 ps                22.2 ps                22.2 ps
 Clock slew at registers, TT    25.4 ps                24.9 ps                24.9 ps
 Bench, read and write          68,012 MB/s            70,407 MB/s            68,012 MB/s
 =============================  =====================  =====================  =====================

@@ -26,7 +26,10 @@ and clocks pass on the same layout.
 Setup, hold, power, drop and wire come from the whole sign-off run, cells
 from ``make grade-size-report``, power by group from ``make
 grade-power-breakdown`` on that run, and the clock from ``make
-grade-clock-report``. The r22 column is release 1.1's recorded run at 941 ps.
+grade-clock-report``. The r22 column is release 1.1's recorded run at 941 ps,
+but for the clock rows, which come from ``make clock-report`` on r22. The
+sign-off check's port-register figures of both layouts come from release
+1.4's recorded run, which rebuilt them unchanged (``release_1_4.rst``).
 
 =============================  =====================  =====================
 Figure                         r22 (941 ps)           g04 (909 ps)
@@ -53,6 +56,7 @@ Memory power                   42.94 mW               44.48 mW
 Drop, VDD, VSS                 2.00%, 2.66%           2.06%, 2.74%
 Clock mean arrival, SS, FF     276.0, 171.8 ps        268.1, 168.1 ps
 Port registers off the mean    21.9 ps                22.6 ps
+The same, sign-off check        20.7 ps                22.2 ps
 Clock slew at registers, TT    25.4 ps                24.9 ps
 SLVT share                     6.41%                  5.86%
 =============================  =====================  =====================

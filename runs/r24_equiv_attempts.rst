@@ -55,6 +55,8 @@ r24 with the command's version 1.6d, unless the table says otherwise.
     still 1.6d                                                              undecided
 9   As configured, again, on commit daa32fe, with the command       430 s   the same 12
     still 1.6d, on r24 rebuilt from an empty build folder                   undecided
+10  In the recorded run of release 1.4, in a clean checkout of      1110 s  the same 12
+    commit 7f1019a, on r24 rebuilt unchanged, beside other runs             undecided
 ==  ==============================================================  ======  ==================
 
 The whole sign-off run of ``make signoff`` in a clean checkout of commit
@@ -162,10 +164,10 @@ leaves the 12 of the table in section 2 undecided.
 
 Release 1.4 changed the target: its cases now apply to the patched RTL,
 which release 1.4's synthesis builds with the units kept, and the netlists
-are compared unit by unit (specification, section 14.2). With the units
-kept, every case leaves the cones of all 640 encoder registers as they
-were, but the subchannel's own logic, which holds the error log, is built
-anew. The layouts of releases 1.1 and 1.2 keep the flat synthesis, so this
+are compared unit by unit (specification, section 14.6). With the units
+kept, every case leaves the encode lanes' netlists as they were, but the
+subchannel's own logic, which holds the error log, is built anew, and with
+it the cones of 16 encoder registers in three of the four cases. The layouts of releases 1.1 and 1.2 keep the flat synthesis, so this
 does not bear on the item above.
 
 5 The conflicts that the cones need

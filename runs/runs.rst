@@ -32,7 +32,12 @@ release 1.2 (``release_1_2.rst``) is; the same run wrote release 1.1's rows
 again unchanged. The grade's rows (``buddleia_ecc_1100``) come from release
 1.3's recorded run (clean checkout of commit 7202c81, ``release_1_3.rst``),
 and those of ``buddleia_ecc-1100``, the grade's layout judged at 941 ps, from
-the run of ``g04_at_941.rst`` at commit daa32fe.
+the run of ``g04_at_941.rst`` at commit daa32fe. The rows of release 1.4
+(``buddleia_ecc_1100-spare``) were written by the whole run of s10 at commit
+7f1019a and again, unchanged, by release 1.4's recorded run (clean checkout
+of the same commit, ``release_1_4.rst``), and those of
+``buddleia_ecc-spare``, its layout judged at 941 ps, by the run of
+``s10_at_941.rst``.
 
 Runs r14 to r21 were built with ``make eco`` and judged by the sign-off
 command with ``--only`` on the checks that the run was about (part): slack
@@ -73,7 +78,8 @@ global routing without taps, so they are not comparable with the cells of the
 rows above, and the area is given where ``make spare-timing`` was read on that
 stage. Row s04 gives the first of its two tries. Runs s09 and s10 were
 judged by whole runs of the sign-off command, and s10 is the layout of
-release 1.4.
+release 1.4. Row s10_at_941 is that layout judged at 941 ps by the base
+limits (``s10_at_941.rst``).
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
@@ -126,6 +132,9 @@ s05_fewer_kept_units         global rt   +36.0   --      --     -- (2)          
 s06_high_effort              global rt   +41.9   --      --     -- (13)         --       --        60,866
 s07_groups_off_mouths        ECO, GDS    +34.6   0       --     -- (1)          --       10,564    60,708
 s08_channels_open            ECO, GDS    +26.6   --      --     -- (7)          --       --        --
+s09_sixty_groups             sign-off    +71.6   0       +3.3   -- (4)          0 / 0    10,611    64,743
+s10_tie_nets_whole           sign-off    +55.6   0       +4.4   0.0964 (4)      0 / 0    10,562    64,363
+s10_at_941                   sign-off    +87.6   0       +4.4   0.0964 (4)      0 / 0    10,562    64,363
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis

@@ -2,9 +2,9 @@
 .. s09_sixty_groups.rst   ECO-ready grade: sixty compact groups
 .. ============================================================================
 
-==============================
+===============================
 s09: sixty compact spare groups
-==============================
+===============================
 
 1 Run
 =====

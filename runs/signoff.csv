@@ -58,6 +58,26 @@ buddleia_ecc-log_overflow,setup_slack_ns,0.044806
 buddleia_ecc-log_overflow,synth_cells,47322
 buddleia_ecc-log_overflow,timed_endpoints,71118
 buddleia_ecc-log_overflow,wire_length_um,741700
+buddleia_ecc-spare,bench_log_race_lines,262
+buddleia_ecc-spare,bench_merge_latency_cycles,10
+buddleia_ecc-spare,bench_read_latency_cycles,6
+buddleia_ecc-spare,bench_read_mbps,68012
+buddleia_ecc-spare,bench_write_mbps,68012
+buddleia_ecc-spare,cell_area_um2,10561.7
+buddleia_ecc-spare,cell_power_mw,20.654
+buddleia_ecc-spare,core_area_um2,33537.6
+buddleia_ecc-spare,die_area_um2,35152.8
+buddleia_ecc-spare,excepted_endpoints,3544
+buddleia_ecc-spare,exceptions,16
+buddleia_ecc-spare,hold_slack_ns,0.004418
+buddleia_ecc-spare,max_delays_ns,0.941
+buddleia_ecc-spare,memory_power_mw,42.9484
+buddleia_ecc-spare,period_ns,0.941
+buddleia_ecc-spare,power_mw,63.6025
+buddleia_ecc-spare,setup_slack_ns,0.087649
+buddleia_ecc-spare,synth_cells,49299
+buddleia_ecc-spare,timed_endpoints,71362
+buddleia_ecc-spare,wire_length_um,736973
 buddleia_ecc_1100,bench_log_race_lines,264
 buddleia_ecc_1100,bench_merge_latency_cycles,10
 buddleia_ecc_1100,bench_read_latency_cycles,6
@@ -78,3 +98,23 @@ buddleia_ecc_1100,setup_slack_ns,0.029365
 buddleia_ecc_1100,synth_cells,47616
 buddleia_ecc_1100,timed_endpoints,71118
 buddleia_ecc_1100,wire_length_um,753033
+buddleia_ecc_1100-spare,bench_log_race_lines,264
+buddleia_ecc_1100-spare,bench_merge_latency_cycles,10
+buddleia_ecc_1100-spare,bench_read_latency_cycles,6
+buddleia_ecc_1100-spare,bench_read_mbps,70407
+buddleia_ecc_1100-spare,bench_write_mbps,70407
+buddleia_ecc_1100-spare,cell_area_um2,10561.7
+buddleia_ecc_1100-spare,cell_power_mw,21.2801
+buddleia_ecc_1100-spare,core_area_um2,33537.6
+buddleia_ecc_1100-spare,die_area_um2,35152.8
+buddleia_ecc_1100-spare,excepted_endpoints,3544
+buddleia_ecc_1100-spare,exceptions,16
+buddleia_ecc_1100-spare,hold_slack_ns,0.004418
+buddleia_ecc_1100-spare,max_delays_ns,0.909
+buddleia_ecc_1100-spare,memory_power_mw,44.4822
+buddleia_ecc_1100-spare,period_ns,0.909
+buddleia_ecc_1100-spare,power_mw,65.7623
+buddleia_ecc_1100-spare,setup_slack_ns,0.055649
+buddleia_ecc_1100-spare,synth_cells,49299
+buddleia_ecc_1100-spare,timed_endpoints,71362
+buddleia_ecc_1100-spare,wire_length_um,736973
