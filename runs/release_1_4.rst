@@ -9,7 +9,7 @@ Release 1.4: the ECO-ready layout of the grade, s10
 1 Run
 =====
 
-Release 1.4 is the commit that adds this record. Its layout is run s10, a
+Release 1.4 is commit e72bf32, the commit that adds this record. Its layout is run s10, a
 layout of the 1,100 MHz grade whose synthesis keeps eight units and whose core holds 60 groups of
 spare cells, on release 1.1's die and pins. It is built from the flow files of commit 7f1019a. The
 commits after 7f1019a add records, documents, the figures that the recorded run wrote
