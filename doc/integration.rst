@@ -442,11 +442,12 @@ Input capacitance, grown over 10%    447        442        +1.2 fF, ``fab_b_rd_r
 Insertion delay at ``clk_core``      4          --         +19.3 ps, ``max_clock_tree_path``, rise
 ==================================== ========== ========== ==============================================
 
-The clock tree reaches the 120 spare flip-flops of ``clk_core`` besides the design's own, and
-its insertion delays in the models at the ``clk_core`` pin grew by 16 to 19 ps at SS and 6 to 9 ps
-at FF against release 1.3's. Most of the moved port figures follow from it: hold at the inputs
-and the late clock-to-output grow with the insertion delay, and the input and output paths were
-placed and repaired anew. The table gives the insertion delays in ps.
+The clock tree also reaches the 120 spare flip-flops of ``clk_core``, and its insertion delays
+in the models at the ``clk_core`` pin grew by 16 to 19 ps at SS and 6 to 9 ps at FF against
+release 1.3's; the cause was not traced further. Hold at the inputs and the late clock-to-output
+grow with the insertion delay, and the listed figures of those two kinds moved by a median of
+18.5 and 18.1 ps at SS. The input
+and output paths were also placed and repaired anew. The table gives the insertion delays in ps.
 
 =============================================== ============ ============ ============ ============
 Figure                                          SS, 1.3      SS, 1.4      FF, 1.3      FF, 1.4

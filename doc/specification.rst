@@ -1263,7 +1263,8 @@ Two settings differ from the flat synthesis. The functional mode holds ``scan_mo
 synthesis (``constraints/buddleia_ecc_units_synth.sdc``). With it free, the reset bypass put
 the kept units' reset ports six to eight nanoseconds late, every unit was built for a clock that
 it could not meet, and synthesis missed the clock by 402 ps. Synthesis also runs at high effort,
-which saves 702 cells against medium effort, most of them inverters at the kept ports. The cost
+which saves 702 cells against medium effort. At medium effort the boundaries cost 2,385 cells,
+most of them inverters at the kept ports. The cost
 against release 1.3's flat synthesis follows, by unit, from ``make unit-cost``. In the flat
 netlist a logic cell counts to the unit of the registers that it drives, so the nibble maps,
 which have no registers, count to the subchannel there.
@@ -1333,13 +1334,12 @@ Multiplexer    ``AO22x1_ASAP7_75t_R``   2            120
 XOR, XNOR      ``XOR2x1``, ``XNOR2x1``  1 each       120
 Flip-flop      ``SDFHx1_ASAP7_75t_R``   2            120
 Tie            ``TIELOx1_ASAP7_75t_R``  1            60
-Flip-flop,     ``SDFHx1_ASAP7_75t_R``   2, group 00  2
-``clk_reg``
+Register flop  ``SDFHx1_ASAP7_75t_R``   2, group 00  2
 ============== ======================== ============ =========
 
-The kit has no multiplexer cell, so an AO22 with a spare inverter on one select input stands in
-for one. Every spare is RVT, as most of the design's flip-flops and the ECO's gates are. The
-groups add 1,142 cells and 268 um2 after the floorplan.
+The register flip-flops hang on ``clk_reg``. The kit has no multiplexer cell, so an AO22 with a
+spare inverter on one select input stands in for one. Every spare is RVT, as most of the design's flip-flops and the ECO's gates are. The
+groups add 1,142 cells and 152.9 um2 after the floorplan.
 
 Distance
 ~~~~~~~~
@@ -1391,10 +1391,10 @@ of any kind.
 
 ``make spare-check`` reads the final DEF and checks the count by kind and by group, that every
 gate input is tied and every gate output open, that every spare flip-flop's D is tied and its
-stage on a chain, its clock on ``clk_core`` (``clk_reg`` in group 00), the largest distance from
-every free site to a spare of each kind, and that no spare gate is on a chain or on the clock
-tree. ``make spare-check-mutants`` shows it failing on the final DEF with group 05 deleted (its
-count and the distance, 31.8 um) and with a spare gate's output connected.
+stage on a chain, its clock on ``clk_core`` (``clk_reg`` for the register flip-flops), the
+largest distance from every free site to a spare of each kind, and that no spare gate is on a
+chain or on the clock tree. ``make spare-check-mutants`` shows it failing on the final DEF with
+group 05 deleted (its count and the distance, 31.8 um) and with a spare gate's output connected.
 
 14.4 Metal-only ECO on this base
 --------------------------------

@@ -137,10 +137,11 @@ Reset                     2       --      --         --         1       setup +7
 Four further figures are the ``clk_core`` insertion delays of the slow model, which grew by 16.2
 to 19.3 ps. The reasons, by bus, as read from the layout:
 
-- The clock tree reaches the 120 spare flip-flops of ``clk_core`` beside the design's own, and
-  its insertion delays at the ``clk_core`` pin grew by 16 to 19 ps at SS and 6 to 9 ps at FF.
-  Hold at the inputs and the late clock-to-output grow with it, which accounts for most of the
-  hold and late-output rows.
+- The clock tree also reaches the 120 spare flip-flops of ``clk_core``, and its insertion
+  delays at the ``clk_core`` pin grew by 16 to 19 ps at SS and 6 to 9 ps at FF; the cause was
+  not traced further. Hold at the inputs and the late clock-to-output grow with it: the listed
+  hold and late-output figures moved by a median of 18.5 and 18.1 ps, and 79% and 77% of them
+  by at most 30 ps.
 - The layout is new, so every input and output path was placed and repaired anew, and hold
   repair padded the inputs at new places. The setup figures and the early clock-to-output moved
   both ways.
