@@ -205,7 +205,7 @@ the test or run that covers it.
    * - S5
      - Kept boundaries still pass constants, and a module is rebuilt when its neighbours' port
        times move.
-     - every kept unit built once with the ports of its text (``set_keep_hierarchy -ports``),
+     - every kept unit built once with the ports of its text (``tools/synth_units.tcl``),
        against the base's port times in ``tools/synth_borders.txt``; constants at kept ports
        take tie cells in the parent. ``make synth-perturb`` shows that siblings keep their cells,
        and that the parent of a changed unit does not (S2)
