@@ -167,8 +167,9 @@ to 7.4 of the interface specification give the behavior of every port around a r
 - The reset is asserted asynchronously and released through a two-stage synchronizer. The
   clock of the domain must run during the reset.
 - The pin must stay low for at least four cycles of its clock.
-- Between the fall of the pin and the start of the synchronized reset (at most three cycles)
-  the ports of the domain work normally, and whatever the core accepts then is lost.
+- From the third cycle after the cycle in which the pin falls, the outputs that the interface
+  specification gives as 0 during the reset are 0 (section 7.1). Until then the ports of the
+  domain work normally, and whatever the core accepts then is lost.
 
 After a core reset, ``sch_<s>_cmd_ready`` is low until cycle 66 and high from cycle 67, where
 cycle 0 is the first ``clk_core`` cycle in which ``rst_core_n`` is sampled high.

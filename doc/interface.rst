@@ -12,10 +12,14 @@ Buddleia-ECC interface specification
 ``buddleia_ecc`` serves the two subchannels of one DDR5 channel. In port names ``<s>`` is ``a``
 or ``b``. Every subchannel port is synchronous to ``clk_core``, and the register port to
 ``clk_reg``. Every output comes straight from a flip-flop, except ``scan_out``. A transfer on a
-valid and ready pair takes place at each rising clock edge at which both are high. No ready
-output depends combinationally on the matching valid input. Payload outputs are not specified while their valid
-or enable is low. The symbol layout, the code and the classes are defined in section 2 of the
-Buddleia-ECC specification.
+valid and ready pair takes place at each rising clock edge at which both are high. An input valid
+may fall without a transfer. No ready output depends combinationally on the matching valid input.
+Payload outputs are not specified while their valid or enable is low. The symbol layout, the code
+and the classes are defined in section 2 of the Buddleia-ECC specification.
+
+A cycle is the clock period that ends with the rising edge at which the inputs driven in it are
+sampled. An output given for cycle n changes at the edge that begins it. Every cycle number,
+count and latency in this specification is counted in this way.
 
 The external delay of each interface and the time it leaves inside the block are listed below.
 Inputs are driven by a BUFx4_ASAP7_75t_L and outputs drive 5 fF.
@@ -150,10 +154,10 @@ Op      Name     Effect
 * during a core reset and the blackout after it (section 7.2)
 * in exactly the cycles in which the return FIFO holds two or more half-lines
 * in exactly the cycles in which 32 READ and MERGE descriptors are outstanding
-* in the cycle after a WRITE or reserved op is accepted while 31 are outstanding
+* in the cycle after a WRITE or reserved op is accepted, when 31 are outstanding in that cycle
 
-A READ or MERGE is outstanding from the cycle after it is accepted through the cycle after its
-half 0 on the DFI, and read data can be matched to it from the cycle after it is accepted. The
+A READ or MERGE is outstanding from the cycle after it is accepted through the cycle of its half 0
+on the DFI, and read data can be matched to it from the cycle after it is accepted. The
 slot of a WRITE or MERGE is released by a one-cycle pulse on ``sch_<s>_free_valid`` with the slot
 on ``sch_<s>_free_slot``. The block keeps no slot ownership.
 
@@ -175,7 +179,8 @@ half 0. It takes class UNCORRECTABLE whatever its codewords show, with bits 7:4 
 mask set, and DFI_PROTOCOL is set in the same cycle as UNCORRECTABLE. A READ returns it with
 poison (half 1 data not specified) and a MERGE writes the poison pattern. Read data that arrives
 while the expected queue is empty is dropped as a whole line. Its next cycle is taken as its
-half 1 and dropped too, whatever its valid, and the line sets DFI_PROTOCOL once.
+half 1 and dropped too, whatever its valid, and the line sets DFI_PROTOCOL once and reaches no
+counter or log.
 
 4.2 Fabric handshake
 --------------------
@@ -243,12 +248,12 @@ for half 0 in cycle X and for half 1 in cycle X+1. ``dfi_<s>_wrdata`` is not spe
 
 Each line reserves its DFI write cycles X and X+1, a WRITE when its descriptor is accepted and a
 MERGE when its read line arrives. Only WRITEs can collide, because a MERGE reserves before any
-WRITE that could want the same cycles is accepted. A WRITE that finds either cycle reserved is
-discarded whole. Nothing of it is driven, its buffer is not read, its slot is not released on
-``sch_<s>_free_*``, COLLISION is set and the slot is stored in COLLISION_SLOT. The line that
-reserved first is driven unchanged. The scheduler learns of the collision through COLLISION and
-reclaims the slot. Two WRITEs accepted in consecutive cycles collide, so the scheduler spaces
-WRITEs at least two cycles apart.
+WRITE that could want the same cycles is accepted. A WRITE that finds either cycle reserved
+reserves nothing and is discarded whole. Nothing of it is driven, its buffer is not read, its slot
+is not released on ``sch_<s>_free_*``, COLLISION is set and the slot is stored in COLLISION_SLOT.
+The line that reserved first is driven unchanged. The scheduler learns of the collision through
+COLLISION and reclaims the slot. Two WRITEs accepted in consecutive cycles collide, so the
+scheduler spaces WRITEs at least two cycles apart.
 
 6 Latencies
 ===========
@@ -278,10 +283,10 @@ figures hold in every build.
 
 Each reset is asserted asynchronously and released through a synchronizer. The clock of its
 domain must run during the reset, and each reset pin must stay low for at least four cycles of its
-clock. Between the fall of a reset pin and the start of the synchronized reset (at most three
-cycles of its clock) the ports of that domain work normally, and whatever the core ports accept
-then is lost with the rest of the core state. From then on no port accepts a transfer until the
-logic behind it is out of reset.
+clock. From the third cycle after the cycle in which the pin falls, the outputs that sections 7.2
+and 7.3 give as 0 during the reset are 0, and from then on no port accepts a transfer until the
+logic behind it is out of reset. Before that the ports of the domain work normally, and whatever
+the core ports accept then is lost with the rest of the core state.
 
 7.2 Core reset alone
 --------------------
@@ -380,9 +385,12 @@ The register port uses a four-phase handshake in ``clk_reg``.
 
 ``reg_ack`` never falls before ``reg_req`` except in a register reset. With both domains out of
 reset and clk_reg at 10 ns, ``reg_ack`` is first sampled high at the sixth rising clk_reg edge
-after the edge at which ``reg_req`` is first sampled high. After a write, ``reg_rdata`` holds the
-value of the register from before the write for the subchannel registers at offsets 0x14 and
-above, and from after the write for all other registers. An access is served only while both
+after the edge at which ``reg_req`` is first sampled high, or, after a register reset, at the tenth
+edge after the one at which ``rst_reg_n`` is first sampled high, if that is later. The block reads
+or writes the register in one clk_core cycle after the edge at which ``reg_req`` is first sampled
+high and before the edge at which ``reg_ack`` is first sampled high. After a write, ``reg_rdata``
+holds the value of the register from before the write for the subchannel registers at offsets 0x14
+and above, and from after the write for all other registers. An access is served only while both
 domains are out of reset, and a request pending during a core reset is served after it (section
 7.4).
 
@@ -391,7 +399,16 @@ domains are out of reset, and a request pending during a core reset is served af
 
 ``reg_irq`` is high while any bit of IRQ_STATUS is set together with the same bit of IRQ_ENABLE.
 It is formed in ``clk_core``, synchronized into ``clk_reg``, and follows a change of the status or
-enable within two clk_core cycles and three clk_reg cycles.
+enable within two clk_core cycles and three clk_reg cycles. The status takes each event in the
+cycle below, the same in both builds except where noted.
+
+============================================ ============================== ==================
+Event                                        Reference                      In IRQ_STATUS from
+============================================ ============================== ==================
+Events of a line                             cycle 0 of the line            8 (9 with 3 lanes)
+DFI_PROTOCOL, read data with the queue empty first cycle of that data       4
+COLLISION                                    cycle t of the discarded WRITE t+4
+============================================ ============================== ==================
 
 9 Register map
 ==============
