@@ -2,10 +2,11 @@
 # layout_spare.mk   gatesyn and laypnr settings of release 1.4
 # ============================================================================
 
-# Read after tools.mk, layout_1100.mk and synth_units.mk. In the sub-make of
-# the ECO-ready layout (FLOW_NAME=1100_spare) synthesis keeps the units and
-# reads the base's border times, and laypnr takes the grade's settings.
-ifeq ($(FLOW_NAME),1100_spare)
+# Read after tools.mk, layout_1100.mk and synth_units.mk. In the sub-makes
+# of the ECO-ready layouts (FLOW_NAME 1100_spare of release 1.4, 1100_cdc of
+# release 1.5) synthesis keeps the units and reads the base's border times,
+# and laypnr takes the grade's settings.
+ifneq ($(filter 1100_spare 1100_cdc,$(FLOW_NAME)),)
 SYNTH_SCRIPT    = $(UNITS_SYNTH_SCRIPT)
 SYNTH_COMMAND   = $(UNITS_SYNTH_COMMAND)
 SYNTH_INPUTS    = $(UNITS_BORDERS) $(UNITS_SYNTH_SDC)
