@@ -5,6 +5,7 @@
 # Release 1.2's function (the patched RTL and bench under build/log_overflow)
 # on a layout of its own at 909 ps, on release 1.1's die and pins.
 include  = ["signoff/buddleia_ecc_1100.limits.toml", "signoff/buddleia_ecc_block.toml",
+            "signoff/buddleia_ecc_crossings.toml",
             "signoff/buddleia_ecc_1100_modes.toml"]
 name     = "buddleia_ecc_1100"
 design   = "design_1100.json"

@@ -6,6 +6,7 @@
 # parent at 1.0625 GHz would take it in place of release 1.1. Function is
 # that of release 1.2 (the patched RTL and bench at 941 ps).
 include  = ["signoff/buddleia_ecc.limits.toml", "signoff/buddleia_ecc_block.toml",
+            "signoff/buddleia_ecc_crossings.toml",
             "signoff/buddleia_ecc_modes.toml"]
 name     = "buddleia_ecc-1100"
 design   = "eco/design.json"

@@ -5,6 +5,7 @@
 # Release 1.3's function, clock, die and pins on a layout whose synthesis
 # keeps the units and whose core holds spare cell groups.
 include  = ["signoff/buddleia_ecc_1100.limits.toml", "signoff/buddleia_ecc_block.toml",
+            "signoff/buddleia_ecc_crossings.toml",
             "signoff/buddleia_ecc_1100_modes.toml"]
 name     = "buddleia_ecc_1100-spare"
 design   = "design_1100.json"

@@ -3,6 +3,7 @@
 # ============================================================================
 
 include  = ["signoff/buddleia_ecc.limits.toml", "signoff/buddleia_ecc_block.toml",
+            "signoff/buddleia_ecc_crossings.toml",
             "signoff/buddleia_ecc_modes.toml"]
 name     = "buddleia_ecc-log_overflow"
 design   = "eco/design.json"
