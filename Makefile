@@ -425,6 +425,59 @@ spare-borders: eco-sources
 	  { tail -20 $(ROOT)/build/borders/synth.log; exit 1; }
 
 # ============================================================================
+# Release 1.5: the register port crossing mended
+# ============================================================================
+
+# Release 1.4's RTL and bench with the crossing's patch and its test, on a
+# new layout of release 1.4's plan in a build folder of its own: variants
+# 1100_cdc up to the final stage and 1100_cdc_eco for the ECO stage's final
+# layout. Any target runs so as cdc-TARGET (make cdc-eco).
+CDC_VARIANT := reg_cdc
+CDC_SOURCE  := $(ROOT)/build/$(CDC_VARIANT)/src
+CDC_PATCHES := $(ECO_PATCHES) $(addprefix $(ROOT)/eco/,reg_cdc.patch reg_cdc_bench.patch)
+CDC_RTL     := $(CDC_SOURCE)/rtl/ecc_pkg.sv \
+               $(filter-out $(CDC_SOURCE)/rtl/ecc_pkg.sv,$(patsubst $(ROOT)/%,$(CDC_SOURCE)/%,$(sort $(wildcard $(ROOT)/rtl/*.sv))))
+
+.PHONY: cdc-sources
+cdc-sources: $(CDC_SOURCE)/patched
+
+$(STAMPS)/cdc_sources.sha: FORCE
+	$(call stamp,$(wildcard $(ROOT)/rtl/*.sv $(ROOT)/tb/*.sv) $(CDC_PATCHES),)
+
+$(CDC_SOURCE)/patched: $(STAMPS)/cdc_sources.sha
+	rm -rf $(CDC_SOURCE)
+	mkdir -p $(CDC_SOURCE)
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(CDC_SOURCE)/
+	for patch in $(CDC_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(CDC_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+CDC_DIR     := $(ROOT)/build/flow_1100_cdc
+CDC_RESULTS := $(CDC_DIR)/results/asap7/$(TOP)/1100_cdc_eco
+CDC_VARS     = $(SPARE_VARS) BUILD=$(CDC_DIR) FLOW_NAME=1100_cdc FINAL_NAME=1100_cdc_eco RTL="$(CDC_RTL)" \
+               ANALYSIS_DIR=$(ROOT)/build/analysis_1100_cdc VIEWS_BASE=$(ROOT)/build/handoff_1100_spare_eco \
+               UNIT_PICTURE=$(ROOT)/doc/placement_units_1100_cdc.png SPARE_DEF=$(CDC_RESULTS)/6_final.def
+CDC_CHECKS  := CHECK_STAGE=6_final CHECK_BUILD=eco CHECK_ODB=$(CDC_RESULTS)/6_final.odb \
+               CHECK_DIR=$(ROOT)/build/checks_1100_cdc SLVT_INPUT=$(CDC_RESULTS)/6_final.def XCHECK_DESIGN=netlist
+CDC_CONFIG  := $(ROOT)/signoff/$(TOP)_1100_cdc.toml
+
+cdc-%: cdc-sources
+	$(MAKE) --no-print-directory $(CDC_VARS) $*
+
+.PHONY: cdc-final-checks
+cdc-final-checks: cdc-sources
+	$(MAKE) --no-print-directory $(CDC_VARS) $(CDC_CHECKS) checks
+
+# The register runs of the patched bench in both builds, in the four-state
+# simulator
+.PHONY: cdc-bench-sim
+cdc-bench-sim: cdc-sources
+	$(MAKE) --no-print-directory bench-sim test-3lane SIM_JSON=$(ROOT)/design_1100_cdc.json \
+	  SIM_SOURCE=$(CDC_SOURCE)/rtl/$(TOP).sv SIM_BUILD=$(ROOT)/build/sim_cdc \
+	  SIM_RUNS="reset_wait resets registers" SIM_PERIOD=+period_ns=0.909
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -599,16 +652,16 @@ clock-report: $(LAYOUT_RESULTS)/6_final.odb
 	done
 
 # Every stage from the checkout to the GDS of release 1.1, its error log
-# ECO (release 1.2), the 1,100 MHz grade (release 1.3) and its ECO-ready
-# layout (release 1.4), then the sign-off command on each of the four
-# layouts, the project's own checks on each (the equivalence of 1.2, 1.3 and
-# 1.4 against the patched RTL, and the spare check on 1.4), and the hand-off
-# views of each with their check. The views of 1.3 are compared with 1.1's
-# and those of 1.4 with 1.3's, and both LEFs must equal 1.1's byte for byte
-# (views-compare leaves its lists in build/views_1100_eco/compare.txt and
-# build/views_1100_spare_eco/compare.txt). The final DEFs of releases 1.1,
-# 1.2 and 1.3 must equal those of runs r22, r24 and g04
-# (runs/layouts.sha256, written by sha256sum on them). Each part runs, and
+# ECO (release 1.2), the 1,100 MHz grade (release 1.3), its ECO-ready layout
+# (release 1.4) and the layout of the mended crossing (release 1.5), then
+# the sign-off command on each of the five layouts, the project's own checks
+# on each (the equivalence of 1.2 to 1.5 against their patched RTL, and the
+# spare check on 1.4 and 1.5), and the hand-off views of each with their
+# check. The views of 1.3 are compared with 1.1's, those of 1.4 with 1.3's
+# and those of 1.5 with 1.4's, and the LEFs of 1.3 to 1.5 must equal 1.1's
+# byte for byte (views-compare leaves its lists in build/views_*/compare.txt).
+# The final DEFs of releases 1.1 to 1.4 must equal those of runs r22, r24,
+# g04 and s10 (runs/layouts.sha256, written by sha256sum on them). Each part runs, and
 # the target fails if any of them failed. SIGNOFF_ARGS passes options to the
 # command: --record writes the runs' figures to runs/signoff.csv, to be
 # committed.
@@ -621,13 +674,14 @@ LOG_ECO_CHECKS := CHECK_STAGE=6_final CHECK_BUILD=log-eco CHECK_ODB=$(LOG_ECO_RE
                   XCHECK_DESIGN=netlist EQUIV_RTL="$(ECO_RTL)" SYNTH_STAGES=$(ECO_SYNTH)/stages \
                   SCAN_RECORD=$(LOG_ECO_RESULTS)/scan_chains.txt
 ECO_CONFIG   := $(ROOT)/signoff/$(TOP)_$(ECO_VARIANT).toml
-signoff: eco log-eco grade-eco spare-eco
+signoff: eco log-eco grade-eco spare-eco cdc-eco
 	@status=0; \
-	(cd $(ROOT) && sha256sum -c runs/layouts.sha256) || { echo "signoff: a final DEF of r22, r24 or g04 changed"; status=1; }; \
+	(cd $(ROOT) && sha256sum -c runs/layouts.sha256) || { echo "signoff: a final DEF of r22, r24, g04 or s10 changed"; status=1; }; \
 	(cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	(cd $(ROOT) && signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)_$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	(cd $(ROOT) && signoff run $(GRADE_CONFIG) --out $(SIGNOFF_OUT)_1100 -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	(cd $(ROOT) && signoff run $(SPARE_CONFIG) --out $(SIGNOFF_OUT)_1100_spare -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
+	(cd $(ROOT) && signoff run $(CDC_CONFIG) --out $(SIGNOFF_OUT)_1100_cdc -j $(THREADS) $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory clock-report LAYOUT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) --no-print-directory grade-clock-report || status=1; \
@@ -650,6 +704,14 @@ signoff: eco log-eco grade-eco spare-eco
 	cmp $(ROOT)/build/handoff/$(TOP).lef $(ROOT)/build/handoff_1100_spare_eco/$(TOP).lef || \
 	  { echo "signoff: release 1.4's LEF differs from release 1.1's"; status=1; }; \
 	$(MAKE) --no-print-directory spare-views-compare > /dev/null || status=1; \
+	$(MAKE) --no-print-directory cdc-clock-report || status=1; \
+	$(MAKE) --no-print-directory cdc-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory cdc-final-checks || status=1; \
+	$(MAKE) --no-print-directory cdc-spare-check || status=1; \
+	$(MAKE) --no-print-directory cdc-views-check || status=1; \
+	cmp $(ROOT)/build/handoff/$(TOP).lef $(ROOT)/build/handoff_1100_cdc_eco/$(TOP).lef || \
+	  { echo "signoff: release 1.5's LEF differs from release 1.1's"; status=1; }; \
+	$(MAKE) --no-print-directory cdc-views-compare > /dev/null || status=1; \
 	exit $$status
 
 .PHONY: log-eco-checks
@@ -785,5 +847,16 @@ test-early-spare: spare-place
 	cd $(ROOT) && signoff run $(SPARE_CONFIG) --early $(SPARE_DIR)/results/asap7/$(TOP)/1100_spare/3_place.def \
 	  --out $(CI_OUT)/early_1100_spare
 
+# Release 1.5's function groups on the crossing's patched RTL and bench,
+# and its constraints and taps on its own placement
+.PHONY: test-function-cdc test-early-cdc
+test-function-cdc: cdc-sources
+	cd $(ROOT) && signoff run $(CDC_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_1100_cdc
+
+test-early-cdc: cdc-place
+	cd $(ROOT) && signoff run $(CDC_CONFIG) --early $(CDC_DIR)/results/asap7/$(TOP)/1100_cdc/3_place.def \
+	  --out $(CI_OUT)/early_1100_cdc
+
 ci: test-model test-cone-twins test-cone-miter test-drc-clips test-spare-check test-unit-compare test-unit-cost \
-    test-function test-function-eco test-function-grade flow-ci checks test-early test-early-grade test-early-spare
+    test-function test-function-eco test-function-grade test-function-cdc cdc-bench-sim flow-ci checks test-early \
+    test-early-grade test-early-spare test-early-cdc

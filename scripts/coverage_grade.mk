@@ -1,5 +1,5 @@
 # ============================================================================
-# coverage_grade.mk   toggle coverage of the grade at 909 ps
+# coverage_grade.mk   toggle coverage of the grade and release 1.5
 # ============================================================================
 
 # Release 1.3's design file names the patched RTL and bench, and its first
@@ -8,3 +8,9 @@
 toggle-coverage-grade: eco-sources
 	$(MAKE) --no-print-directory toggle-coverage TOGGLE_DESIGN=$(ROOT)/design_1100.json \
 	  TOGGLE_DIR=$(ROOT)/build/toggle_1100
+
+# Release 1.5's design file names the crossing's patched RTL and bench.
+.PHONY: toggle-coverage-cdc
+toggle-coverage-cdc: cdc-sources
+	$(MAKE) --no-print-directory toggle-coverage TOGGLE_DESIGN=$(ROOT)/design_1100_cdc.json \
+	  TOGGLE_DIR=$(ROOT)/build/toggle_1100_cdc
