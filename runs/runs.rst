@@ -37,7 +37,8 @@ the run of ``g04_at_941.rst`` at commit daa32fe. The rows of release 1.4
 7f1019a and again, unchanged, by release 1.4's recorded run (clean checkout
 of the same commit, ``release_1_4.rst``), and those of
 ``buddleia_ecc-spare``, its layout judged at 941 ps, by the run of
-``s10_at_941.rst``.
+``s10_at_941.rst``. The rows of release 1.5 (``buddleia_ecc_1100-cdc``)
+were written by the whole run of c01 on the files of commit c0da7b5.
 
 Runs r14 to r21 were built with ``make eco`` and judged by the sign-off
 command with ``--only`` on the checks that the run was about (part): slack
@@ -80,6 +81,10 @@ stage. Row s04 gives the first of its two tries. Runs s09 and s10 were
 judged by whole runs of the sign-off command, and s10 is the layout of
 release 1.4. Row s10_at_941 is that layout judged at 941 ps by the base
 limits (``s10_at_941.rst``).
+
+Run c01 is release 1.5: release 1.4's plan on the RTL with the register port
+crossing mended, built by ``make cdc-eco`` in its own build folder and judged
+by a whole run of the sign-off command (``c01_reg_cdc.rst``).
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
@@ -135,6 +140,7 @@ s08_channels_open            ECO, GDS    +26.6   --      --     -- (7)          
 s09_sixty_groups             sign-off    +71.6   0       +3.3   -- (4)          0 / 0    10,611    64,743
 s10_tie_nets_whole           sign-off    +55.6   0       +4.4   0.0964 (4)      0 / 0    10,562    64,363
 s10_at_941                   sign-off    +87.6   0       +4.4   0.0964 (4)      0 / 0    10,562    64,363
+c01_reg_cdc                  sign-off    +32.7   0       +4.5   0.0975 (1)      0 / 0    10,543    64,353
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis
