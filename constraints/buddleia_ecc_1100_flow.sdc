@@ -118,7 +118,9 @@ set_output_delay {*}$outside -min 0    [get_ports {scan_out[31]}]
 # ============================================================================
 
 # The register request enters clk_core through its synchronizer, and the
-# address and write data are sampled behind it. One core period bounds them.
+# address and write data are sampled behind it. From release 1.5 they hold in
+# clk_reg from the request until the edge after it falls, through a register
+# reset too. One core period bounds them.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Asynchronous crossing into clk_core: no hold relation exists.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
@@ -130,7 +132,8 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Reset pins assert asynchronously into their synchronizers, and in scan
-# mode drive the domain resets directly. One core period bounds both.
+# mode drive the domain resets directly. From release 1.5 rst_core_n is also
+# sampled by a synchronizer in clk_reg. One core period bounds every path.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # Asynchronous reset pins: no hold relation exists.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
