@@ -230,6 +230,52 @@ def pack(group_cells, centre, by_y, row_height, dbu):
     fail(f"no room for a group at {cx / dbu:.2f} {cy / dbu:.2f}")
 
 
+def pack_groups(centres, plan, sizes, row_lines, fixed, cleared, points, distance, row_height, dbu):
+    rows = sorted((Row(*line) for line in row_lines), key=lambda row: (row.y, row.x))
+    by_y = {}
+    for row in rows:
+        by_y.setdefault(row.y, []).append(row)
+    for master, x1, y1, x2, y2 in fixed:
+        for row in rows:
+            if row.y < y2 and row.y + row_height > y1:
+                row.block(x1, x2)
+    for x1, y1, x2, y2 in cleared:
+        for row in rows:
+            if row.y < y2 and row.y + row_height > y1:
+                row.block(x1, x2)
+
+    lines = []
+    for group, centre in enumerate(centres):
+        cells = []
+        for kind, master, number, groups in plan:
+            if groups is not None and group not in groups:
+                continue
+            if master not in sizes:
+                fail(f"no size of {master}")
+            width = round(sizes[master][0] * dbu)
+            cells.extend((kind, index, master, width) for index in range(number))
+        places = pack(cells, centre, by_y, row_height, dbu)
+        for kind, index, master, x, y, orient in places:
+            lines.append(f"{group:02d} {kind} {index} {master} {x} {y} {orient}")
+
+    # Every kind that each group holds, against the plan, from the cells' centres
+    kinds = {}
+    for line in lines:
+        group, kind, index, master, x, y, orient = line.split()
+        if kind == "tie" or any(k == kind and g is not None for k, _, _, g in plan):
+            continue
+        kinds.setdefault(kind, []).append((int(x) + round(sizes[master][0] * dbu) / 2, int(y) + row_height / 2))
+    for kind, places in sorted(kinds.items()):
+        spots = np.array(places)
+        nearest = np.full(len(points), np.inf)
+        for x, y in spots:
+            nearest = np.minimum(nearest, np.abs(points[:, 0] - x) + np.abs(points[:, 1] - y))
+        if nearest.max() > distance * dbu:
+            return lines, (nearest.max(), f"a free site lies {nearest.max() / dbu:.2f} um from the nearest {kind}, "
+                                          f"over the plan's {distance:.2f} um")
+    return lines, None
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -273,52 +319,25 @@ def main():
     for x1, y1, x2, y2 in cleared:
         placeable &= ~((points[:, 0] > x1 - 3 * dbu) & (points[:, 0] < x2 + 3 * dbu) &
                        (points[:, 1] > y1 - dbu // 2) & (points[:, 1] < y2 + dbu // 2))
-    centres, worst = min((spread(points, placeable, seeds, count, start) for start in range(STARTS)),
-                         key=lambda result: result[1])
-    print(f"spare_places: {count} groups, farthest free site {worst / dbu:.2f} um from a group "
-          f"(plan {distance:.2f} um for any kind)")
 
-    rows = sorted((Row(*line) for line in row_lines), key=lambda row: (row.y, row.x))
-    by_y = {}
-    for row in rows:
-        by_y.setdefault(row.y, []).append(row)
-    for master, x1, y1, x2, y2 in fixed:
-        for row in rows:
-            if row.y < y2 and row.y + row_height > y1:
-                row.block(x1, x2)
-    for x1, y1, x2, y2 in cleared:
-        for row in rows:
-            if row.y < y2 and row.y + row_height > y1:
-                row.block(x1, x2)
-
-    lines = []
-    for group, centre in enumerate(centres):
-        cells = []
-        for kind, master, number, groups in plan:
-            if groups is not None and group not in groups:
-                continue
-            if master not in sizes:
-                fail(f"no size of {master}")
-            width = round(sizes[master][0] * dbu)
-            cells.extend((kind, index, master, width) for index in range(number))
-        places = pack(cells, centre, by_y, row_height, dbu)
-        for kind, index, master, x, y, orient in places:
-            lines.append(f"{group:02d} {kind} {index} {master} {x} {y} {orient}")
-
-    # Every kind that each group holds, against the plan, from the cells' centres
-    kinds = {}
-    for line in lines:
-        group, kind, index, master, x, y, orient = line.split()
-        if kind == "tie" or any(k == kind and g is not None for k, _, _, g in plan):
-            continue
-        kinds.setdefault(kind, []).append((int(x) + round(sizes[master][0] * dbu) / 2, int(y) + row_height / 2))
-    for kind, places in sorted(kinds.items()):
-        spots = np.array(places)
-        nearest = np.full(len(points), np.inf)
-        for x, y in spots:
-            nearest = np.minimum(nearest, np.abs(points[:, 0] - x) + np.abs(points[:, 1] - y))
-        if nearest.max() > distance * dbu:
-            fail(f"a free site lies {nearest.max() / dbu:.2f} um from the nearest {kind}, over the plan's {distance:.2f} um")
+    # Starts go in the order of their farthest site from a group. Packing can
+    # push a kind a few um beyond its group's centre, so the first start whose
+    # packed cells meet the plan's distance for every kind is taken.
+    results = sorted((spread(points, placeable, seeds, count, start) for start in range(STARTS)),
+                     key=lambda result: result[1])
+    best_miss = None
+    for attempt, (centres, worst) in enumerate(results):
+        lines, miss = pack_groups(centres, plan, sizes, row_lines, fixed, cleared, points, distance,
+                                  row_height, dbu)
+        print(f"spare_places: {count} groups, farthest free site {worst / dbu:.2f} um from a group "
+              f"(plan {distance:.2f} um for any kind)")
+        if miss is None:
+            break
+        print(f"spare_places: {miss[1]}; next start" if attempt + 1 < len(results) else f"spare_places: {miss[1]}")
+        if best_miss is None or miss[0] < best_miss[0]:
+            best_miss = miss
+    else:
+        fail(f"no start packs every kind within the plan: at best {best_miss[1]}")
     print(f"spare_places: every kind within {distance:.2f} um of every sampled free site")
 
     with open(args.out, "w") as handle:
