@@ -209,3 +209,77 @@ the test or run that covers it.
        against the base's port times in ``tools/synth_borders.txt``; constants at kept ports
        take tie cells in the parent. ``make synth-perturb`` shows that siblings keep their cells,
        and that the parent of a changed unit does not (S2)
+
+4 The register port crossing of release 1.5
+===========================================
+
+The change of release 1.5 to the register port crossing was reviewed twice. Row C1 is the fault
+that it mends. Rows C2 to C4 are faults of its first plan, found while it was planned. Its first
+form (layout c01) was then reviewed against the interface specification with concrete pin
+sequences in simulation, which found rows C5 to C8, and the final form (layout c03) answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - ID
+     - Failing case
+     - Covered by
+   * - C1
+     - A write raised during a core reset and held waits through the core's 63 cycles after
+       it. A register reset in those cycles cleared the request and the address and data, so
+       the write was lost, and one that came as they ended let the core sample the address and
+       data while the reset cleared them.
+     - the address, direction and data registers behind a clock gate open only while no request
+       is with the core, and a register reset that leaves the request with the core
+       (specification, section 6.6). The testbench run ``reset_wait`` fails on release 1.4's
+       crossing in 12 of its 19 served cases and passes on release 1.5's in both builds, and
+       the sign-off fault entry requires it to fail on release 1.4's crossing
+   * - C2
+     - A request kept through a register reset keeps the request flip-flop's power-up state
+       too, and the core would serve an access of random address and data after its reset.
+     - a register reset that meets a core reset withdraws the request, and both pins are low
+       together at power-up (integration datasheet, section 6). Every testbench run passes on
+       the synthesized and the final netlist from three random starts and from all ones, and
+       the project's four-state reset check passes on the final layout
+   * - C3
+     - The core acknowledges a request kept through a register reset after the host has
+       dropped it, and ``reg_ack`` would rise with no request.
+     - the flag ``ack_unwanted``, which keeps ``reg_ack`` and ``reg_rdata`` from answering such
+       a request. The testbench's register monitor fails a run in which ``reg_ack`` rises with
+       no request, and ``reset_wait`` gives it that chance in every case
+   * - C4
+     - A host that drops ``reg_req`` with the reset may change ``reg_addr``, ``reg_write`` and
+       ``reg_wdata`` while the kept request waits for the core.
+     - the same clock gate as C1. ``reset_wait`` drives new values on those inputs as the
+       register reset falls
+   * - C5
+     - high. At power-up both pins are low, ``rst_core_n`` rises after four core cycles and
+       before the first ``clk_reg`` edge, and ``core_req`` comes up 1. The first form sampled
+       ``rst_core_n`` at ``clk_reg`` edges, saw no meeting, and the core served the power-up
+       request (5 of 24 random starts).
+     - the OR of the two pins asserts two ``clk_reg`` flip-flops asynchronously, so both pins
+       low at once, however briefly, withdraws the request. Two cases of ``reset_wait`` put a
+       core reset of five or six core cycles between two ``clk_reg`` edges inside a register
+       reset, and both fail on the first form. The review's power-up cases pass on the final
+       form in four-state simulation and from 22 of 24 random starts in two-state simulation,
+       where the two others see no falling edge of a pin that starts low, while the clear of
+       the flip-flops acts on the level
+   * - C6
+     - medium. The host raises a write, ``reg_req`` is sampled high twice, and the host drops it
+       with a register reset and drives another address and data before the next edge, at
+       which the request to the core rises. The address and data registers loaded at every
+       edge, so the core wrote the new inputs. Release 1.4 does the same.
+     - the address, direction and data load only while ``reg_req`` is high. The last part of
+       ``reset_wait`` drops the request 0.5 to 39.25 ns after it rises, with the core settled
+       and in its wait, and fails in 17 of its 64 cases on release 1.4 and on the first form
+   * - C7
+     - low. With ``clk_reg`` slower than about 30 ns, a register reset that met a core reset
+       was seen too late to withdraw the request, which the core then served.
+     - the meeting withdraws the request at the next ``clk_reg`` edge. The review's cases at
+       34 and 40 ns pass on the final form. The testbench runs ``clk_reg`` at 10 ns only
+   * - C8
+     - low, documents. The interface said that an access is served only while both domains
+       are out of reset, and that ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0 while the
+       synchronized reset is asserted, one cycle early.
+     - the interface's sections 7.3 and 8.1 and the specification's section 6.4, corrected

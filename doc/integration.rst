@@ -16,7 +16,8 @@ interface specification, and the design in the Buddleia-ECC specification. This 
 describes release 1.1, whose figures come from layout run r22 and its sign-off run unless a row
 names another source, and release 1.2, an ECO on that layout (run r24). Section 10 gives what
 changed from release 1.0 to 1.1 and from 1.1 to 1.2, the 1,100 MHz grade of release 1.3
-(run g04), and its ECO-ready layout of release 1.4 (run s10) with its spare cells.
+(run g04), its ECO-ready layout of release 1.4 (run s10) with its spare cells, and release 1.5
+(run c03), which mends the register port crossing on a new layout of 1.4's plan.
 
 ======================= ==============================================
 Item                    Value
@@ -170,6 +171,9 @@ to 7.4 of the interface specification give the behavior of every port around a r
 - From the third cycle after the cycle in which the pin falls, the outputs that the interface
   specification gives as 0 during the reset are 0 (section 7.1). Until then the ports of the
   domain work normally, and whatever the core accepts then is lost.
+- At power-up both pins must be low together, however briefly. From release 1.5 this clears the
+  request to the core that the power-up state may hold. Releases 1.1 to 1.4 clear it with the
+  register reset alone.
 
 After a core reset, ``sch_<s>_cmd_ready`` is low until cycle 66 and high from cycle 67, where
 cycle 0 is the first ``clk_core`` cycle in which ``rst_core_n`` is sampled high.
@@ -542,3 +546,81 @@ at SS and 1,949 at FF are worse by more than 1% of the period (9.41 ps), with in
 at the ``clk_core`` pin 12.3 to 17.0 ps above 1.1's at SS. Such a parent takes these views,
 balances its tree to their insertion delays or times the block flat with the SPEF, and times
 every path into and out of the block again, hold at FF included.
+
+10.5 Release 1.5, the register port crossing mended
+---------------------------------------------------
+
+Release 1.5 is a new layout (run c03) on release 1.4's plan, with the register port crossing
+mended. A request that was passed to the core is now served through a register reset, also in
+the core's 63 cycles after a core reset, with the address, direction and data of its own last
+sample, which are held until the core has sampled them. Only both reset pins low at once
+withdraw it (interface specification, section 7.4). Firmware that resets the register port finds
+a write made just before the reset in effect, without ``reg_ack``. Ports, registers, latencies,
+clocks, die, pins and memories are release 1.4's, and the LEF equals release 1.1's byte for
+byte. ``make cdc-handoff`` builds the views into ``build/handoff_1100_cdc_eco/`` with the same
+files and method as section 2, and ``make cdc-views-check`` holds them to the layout.
+
+Two things change for the parent. Both reset pins now also reach, through their OR, two
+flip-flops in ``clk_reg`` that they assert asynchronously, so the timing models carry a new arc
+from ``rst_core_n`` to ``clk_reg``, and the constraints time these paths with the same 909 ps
+maximum delay as before. At power-up both pins must be low together (section 6).
+
+The parent must take 1.5's models and SPEF in place of 1.4's, because the layout is new. ``make
+cdc-views-compare`` lists every figure that moved by more than 1% of the ``clk_core`` period
+(9.09 ps) against 1.4's views. They are counted below, the new arc of ``rst_core_n`` aside.
+
+==================================== ========== ========== ==============================================
+Figure                               SS         FF         Largest change, SS
+==================================== ========== ========== ==============================================
+Setup at an input                    1,180      355        +96.9 ps, ``reg_req`` (``clk_reg``)
+Hold at an input                     604        347        +66.1 ps, ``dfi_b_rddata[57]``
+Clock-to-output, late                571        451        +211.9 ps, ``reg_rdata[24]`` (``clk_reg``)
+Clock-to-output, early (shorter)     813        322        -120.2 ps, ``sch_b_free_valid``
+Input capacitance, grown over 10%    439        425        +0.54 fF, ``fab_b_wr_data[165]``
+Insertion delay at ``clk_reg``       4          4          +33.1 ps, ``clk_reg`` tree, fall
+Minimum period of ``clk_reg``        1          1          +185.8 ps, 840.8 ps against 10 ns
+==================================== ========== ========== ==============================================
+
+The ``clk_reg`` tree now also reaches the clock gate of the address, direction and data
+registers, and its insertion delay grew by 27 to 33 ps at SS and 17 to 19 ps at FF, which
+moves the register port's figures most. At the ``clk_core`` pin the insertion delays moved by at
+most 9.0 ps against release 1.4's. They are given below in ps.
+
+=============================================== ============ ============ ============ ============
+Figure                                          SS, 1.4      SS, 1.5      FF, 1.4      FF, 1.5
+=============================================== ============ ============ ============ ============
+``clk_core``, latest sink, rise                 286.8        277.7        178.3        176.5
+``clk_core``, latest sink, fall                 292.5        284.5        187.6        184.5
+``clk_core``, earliest sink, rise               223.1        216.0        140.0        140.0
+``clk_core``, earliest sink, fall               229.1        224.3        144.9        145.0
+``clk_reg``, latest sink, rise                  92.4         120.0        60.8         79.3
+``clk_reg``, latest sink, fall                  97.3         130.4        62.9         81.7
+=============================================== ============ ============ ============ ============
+
+The parent therefore balances its trees to 1.5's insertion delays, or times the block flat with
+its SPEF, and checks hold into the block and behind its outputs again at FF.
+
+The spare cells are release 1.4's in kind and number (section 10.4), and the rules of section
+10.4 for a metal-only ECO hold on this layout. Every free placement site lies within 22.30 um of
+a spare of every kind. The groups stand at other places, read from the final DEF as the lower
+left corner of each group's four rows, in um.
+
+=====  =======  =======  =====  =======  =======  =====  =======  =======  =====  =======  =======
+Group  x        y        Group  x        y        Group  x        y        Group  x        y
+=====  =======  =======  =====  =======  =======  =====  =======  =======  =====  =======  =======
+00     56.646   51.300   15     5.994    48.870   30     56.970   114.750  45     2.268    89.640
+01     77.004   86.130   16     37.962   28.620   31     154.008  106.110  46     33.966   124.740
+02     134.082  84.510   17     206.010  119.070  32     140.994  157.410  47     154.008  118.530
+03     26.028   83.430   18     11.988   114.210  33     193.968  140.130  48     81.972   80.190
+04     178.092  87.750   19     55.998   6.210    34     173.988  123.930  49     56.970   35.640
+05     197.964  7.830    20     78.948   15.660   35     129.114  92.340   50     14.958   32.670
+06     6.966    13.230   21     189.756  36.990   36     206.118  88.290   51     56.970   67.770
+07     199.314  152.820  22     59.346   148.770  37     175.014  50.760   52     129.114  80.190
+08     112.968  154.980  23     154.008  68.040   38     34.992   53.460   53     15.984   68.850
+09     12.960   156.060  24     171.990  157.410  39     47.952   81.540   54     27.972   8.640
+10     105.948  2.160    25     149.526  2.970    40     42.984   159.570  55     208.980  33.750
+11     154.008  32.940   26     176.040  13.770   41     154.008  49.410   56     183.978  101.250
+12     56.970   130.410  27     54.972   106.380  42     79.974   92.880   57     102.978  16.200
+13     154.008  135.810  28     128.952  18.900   43     86.994   158.490  58     28.998   97.740
+14     200.988  63.180   29     32.994   141.480  44     178.092  80.730   59     4.968    134.190
+=====  =======  =======  =====  =======  =======  =====  =======  =======  =====  =======  =======

@@ -323,11 +323,13 @@ takes effect.
 7.3 Register reset alone
 ------------------------
 
-While the synchronized register reset is asserted, ``reg_ack``, ``reg_rdata`` and ``reg_irq``
-are 0. No request reaches the core, so a write attempted during the reset has no effect. Core
-state, the subchannel ports and all traffic are untouched. After the release, ``reg_irq`` follows
-the core status again from cycle 6, where cycle 0 is the first clk_reg cycle in which
-``rst_reg_n`` is sampled high. A ``reg_req`` that is high then starts a new access.
+From the third cycle after the cycle in which ``rst_reg_n`` falls (section 7.1) until the
+synchronized reset ends, ``reg_ack``, ``reg_rdata`` and ``reg_irq`` are 0. No new request reaches
+the core, so a write attempted during the reset has no effect. A request already passed to the core
+is served as section 7.4 gives. Core state, the subchannel ports and all traffic are untouched.
+After the release, ``reg_irq`` follows the core status again from cycle 6, where cycle 0 is the
+first clk_reg cycle in which ``rst_reg_n`` is sampled high. A ``reg_req`` that is high then starts
+a new access.
 
 7.4 Reset during a handshake
 ----------------------------
@@ -349,9 +351,17 @@ Register port               core        A request that the core had not served w
 Register port               register    ``reg_ack`` falls with the synchronized reset, even with
                                         ``reg_req`` high. A request raised as ``rst_reg_n`` falls
                                         never reaches the core. A request that had already been
-                                        passed to the core is served there, so a write takes
-                                        effect without ``reg_ack``. After the release a new access
-                                        starts only once the core's acknowledge has fallen.
+                                        passed to the core is served there, also while the core
+                                        waits after a core reset, so a write takes effect without
+                                        ``reg_ack``. The block holds its address, direction and
+                                        data until then. A register reset that meets a core reset
+                                        withdraws the request at the next ``clk_reg`` edge
+                                        instead, and it is not served. The two meet when
+                                        ``rst_core_n`` and ``rst_reg_n`` are low at the same time,
+                                        however briefly. Pins that change within a few hundred ps
+                                        of each other may or may not meet. After the release a new access
+                                        starts only once the request left with the core has been
+                                        served and the core's acknowledge has fallen.
 Command port                core        Descriptors accepted before the reset are lost. Their read
                                         data is discarded in the blackout, no WRITE is driven and no
                                         slot is released, so the scheduler treats every slot as
@@ -367,6 +377,11 @@ DFI read                    core        Read data is ignored in the reset and th
                                         any event.
 Any subchannel port         register    No effect.
 =========================== =========== ==============================================================
+
+Releases 1.1 to 1.4 withdraw a request that was passed to the core at every register reset. A
+register reset in the 63 core cycles after a core reset therefore loses a request that waited
+through the core reset, and one that comes as those cycles end can make the core sample the
+address, direction and data while the register reset clears them.
 
 8 Register port
 ===============
@@ -386,13 +401,14 @@ The register port uses a four-phase handshake in ``clk_reg``.
 ``reg_ack`` never falls before ``reg_req`` except in a register reset. With both domains out of
 reset and clk_reg at 10 ns, ``reg_ack`` is first sampled high at the sixth rising clk_reg edge
 after the edge at which ``reg_req`` is first sampled high, or, after a register reset, at the tenth
-edge after the one at which ``rst_reg_n`` is first sampled high, if that is later. The block reads
-or writes the register in one clk_core cycle after the edge at which ``reg_req`` is first sampled
-high and before the edge at which ``reg_ack`` is first sampled high. After a write, ``reg_rdata``
-holds the value of the register from before the write for the subchannel registers at offsets 0x14
-and above, and from after the write for all other registers. An access is served only while both
-domains are out of reset, and a request pending during a core reset is served after it (section
-7.4).
+edge after the one at which ``rst_reg_n`` is first sampled high, if that is later. A request that a
+register reset left with the core (section 7.4) is served first and can make it later still. The
+block reads or writes the register in one clk_core cycle after the edge at which ``reg_req`` is
+first sampled high and before the edge at which ``reg_ack`` is first sampled high. After a write,
+``reg_rdata`` holds the value of the register from before the write for the subchannel registers at
+offsets 0x14 and above, and from after the write for all other registers. An access is served only
+while the core is out of reset. A request pending during a core reset is served after it, and one
+that a register reset leaves with the core is served during or after that reset (section 7.4).
 
 8.2 Interrupt
 -------------

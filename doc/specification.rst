@@ -378,16 +378,21 @@ Clock        Period    Uncertainty              Domain
 
 Setup is checked at SS with extracted parasitics and 5% OCV, and hold at SS and FF. SLVT cells
 are limited to 28% of the cells, and LVT is the default. The only paths between the domains are
-synchronizer inputs and the register address, write data and read data, which are sampled as
-qualified data while a synchronized request or acknowledge holds them stable.
+synchronizer inputs and the register address, direction, write data and read data, which are
+sampled as qualified data behind a synchronized request or acknowledge. The address, direction
+and write data hold in ``clk_reg`` behind a clock gate from the edge that raises the request to
+the core until the edge after it falls, through a register reset too (section 6.6), and the read
+data holds in its ``clk_core`` register until the request is withdrawn.
 
 6.2 Reset synchronizer
 ----------------------
 
 Each domain has one ``ecc_reset_sync``. Its pin is asserted asynchronously into two flip-flops
 with asynchronous reset, which also synchronize the release. Two ordinary flip-flops follow,
-and the last one drives the domain's synchronous reset tree. All other flip-flops have a
-synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
+and the last one drives the domain's synchronous reset tree. From release 1.5 the register port
+crossing has two more such flip-flops, which see both pins low at once (section 6.6). All other
+flip-flops have a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous
+reset.
 
 The two ordinary flip-flops are there because the assertion is asynchronous too. Without them,
 an assertion between clock edges would reach the reset tree unaligned to the clock. Flip-flops
@@ -426,10 +431,13 @@ outcome for a register access in progress is given in the interface specificatio
 ------------------
 
 A register reset alone clears the ``clk_reg`` side of the register port. ``reg_ack``,
-``reg_rdata`` and ``reg_irq`` are 0 while ``rst_reg_n`` is low. The request flip-flop is reset,
-so no request reaches the core and a write attempted during the reset has no effect. Core state,
-traffic and every subchannel port are untouched. After the release, ``reg_irq`` follows the core
-status again once the synchronizer has refilled.
+``reg_rdata`` and ``reg_irq`` are 0 while the synchronized reset acts, from the third ``clk_reg``
+cycle after ``rst_reg_n`` falls. No new request reaches the core,
+so a write attempted during the reset has no effect. A request already passed to the core stays
+there with its address, direction and data until the core has served it, and raises no
+``reg_ack``. Only a register reset that meets a core reset withdraws it (section 6.6). Core
+state, traffic and every subchannel port are untouched. After the release, ``reg_irq`` follows
+the core status again once the synchronizer has refilled.
 
 6.5 Post-reset blackout
 -----------------------
@@ -444,26 +452,45 @@ every read within 64 core cycles of its descriptor, which is an integration rule
 6.6 Register port crossing
 --------------------------
 
-``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are registered in ``clk_reg`` under
-the register reset. The ``clk_reg`` side of ``ecc_reg_cdc`` raises its request to the core only
-after two successive samples of ``reg_req`` high. The register reset reaches this logic two
-``clk_reg`` edges after ``rst_reg_n`` falls, and the second sample keeps a request made in that
-time from leaving. ``ecc_sync`` carries the request into ``clk_core``. The core then samples the
-address and data as qualified data, performs the access through ``ecc_regs`` and raises its
-acknowledge, holding it until the request falls. The error logs register their read data,
-because subchannel B lies across the macro columns from the register block, and ``ecc_regs``
-samples it one core cycle after the access. The acknowledge returns through ``ecc_sync``. The
-``clk_reg`` side captures the read data, raises ``reg_ack`` and withdraws its request at the same
-edge. It holds ``reg_ack`` until ``reg_req`` is sampled low, and starts a new request to the core
-only after the synchronized core acknowledge is low.
+``reg_req`` is registered in ``clk_reg`` under the register reset. The ``clk_reg`` side of
+``ecc_reg_cdc`` raises its request to the core only after two successive samples of ``reg_req``
+high, and never in the register reset. The register reset reaches this logic two ``clk_reg``
+edges after ``rst_reg_n`` falls, and the second sample keeps a request made in that time from
+leaving. ``ecc_sync`` carries the request into ``clk_core``.
+
+``reg_write``, ``reg_addr`` and ``reg_wdata`` are registered behind a clock gate that is open only
+while no request is with the core and ``reg_req`` is high, or the register reset clears them. A
+request passed to the core therefore carries the inputs of its own last sample, even when the host
+drops it with a register reset and changes them. They hold from the edge that raises the request to
+the edge after the request falls, through a register reset too, and the core samples them as
+qualified data behind the synchronized request's edge. The core performs the access through
+``ecc_regs`` and raises its acknowledge, holding it until the request falls. The error logs
+register their read data, because subchannel B lies across the macro columns from the register
+block, and ``ecc_regs`` samples it one core cycle after the access. The acknowledge returns through
+``ecc_sync``. The ``clk_reg`` side captures the read data, raises ``reg_ack`` and withdraws its
+request at the same edge. It holds ``reg_ack`` until ``reg_req`` is sampled low, and starts a new
+request to the core only after the synchronized core acknowledge is low.
 
 The request is withdrawn when the acknowledge is captured, not when ``reg_req`` falls, so that a
 core reset after the acknowledge does not make the core serve the access again. An acknowledge
 cut short by a core reset can still reach ``clk_reg`` up to two ``clk_reg`` periods later and
 withdraw the request then. The core therefore starts no access for 63 cycles after its
-synchronized reset ends. All configuration and status registers are in ``clk_core``.
-``reg_irq`` is the OR of the enabled status bits, registered in ``clk_core`` and synchronized
-into ``clk_reg``.
+synchronized reset ends.
+
+A register reset leaves a request that was passed to the core in place, because the core may be
+serving it already, or may start it when its 63 cycles end. The core serves it as usual, and its
+acknowledge withdraws the request without raising ``reg_ack`` or loading ``reg_rdata``. Only a
+register reset that meets a core reset withdraws the request. The OR of the two reset pins
+asserts two ``clk_reg`` flip-flops asynchronously, whose release is synchronized as in
+``ecc_reset_sync``, so both pins low at once, however briefly, withdraws the request at the next
+``clk_reg`` edge and keeps it down until two edges after either pin rises. The core is then in
+reset or in its 63 cycles, so it never starts a withdrawn request, and the address and data still
+hold until the edge after the request falls. The same rule clears the request flip-flop at
+power-up, when both pins are low together (integration datasheet, section 6), because the
+asynchronous clear acts on the level of the pins.
+
+All configuration and status registers are in ``clk_core``. ``reg_irq`` is the OR of the enabled
+status bits, registered in ``clk_core`` and synchronized into ``clk_reg``.
 
 7 Modes, scan and clock gating
 ==============================
@@ -1382,12 +1409,15 @@ It takes the mean place of the register port's registers, of each error log and 
 queue, and ``scripts/spare_places.py`` puts groups 00 to 04 there. The other groups are spread
 over the free sites: each new group goes to the site farthest from every group, and then each
 group moves to the middle of the sites nearest to it, in the rotated axes x + y and x - y, until
-nothing moves. Six starts are tried and the best is kept. The groups keep 4 um clear of the
-macros' halos and of the pocket mouths' blockages, and out of the soft channels beside the macro
-columns, because the wires into the pockets and along the columns pass there (runs s06 to s08).
-Each group is packed into four abutting rows at the free sites nearest its place, as FIRM cells,
-and the script fails if any sampled free site lies farther than the plan's distance from a spare
-of any kind.
+nothing moves. Six starts are tried. The groups keep 4 um clear of the macros' halos and of the
+pocket mouths' blockages, and out of the soft channels beside the macro columns, because the
+wires into the pockets and along the columns pass there (runs s06 to s08). Each group is packed
+into four abutting rows at the free sites nearest its place, as FIRM cells. Packing can push a
+kind a few um beyond its group's place, so the starts are packed in the order of their farthest
+site from a group, and the first whose spares lie within the plan's distance of every sampled
+free site for every kind is kept. The script fails if none does. Layouts s10 and c03 keep the
+first start. Layout c02, an earlier form of release 1.5, took the second, because its first left
+a site 26.3 um from an AND2.
 
 ``make spare-check`` reads the final DEF and checks the count by kind and by group, that every
 gate input is tied and every gate output open, that every spare flip-flop's D is tied and its
@@ -1496,3 +1526,99 @@ subchannel holds the error log. A rename alone leaves it as it was. A fix in the
 needs an ECO netlist that takes the subchannel's and the top's cells from the base and only the
 error log's from the new synthesis, which the first ECO's script must do. ``make synth-perturb-flat`` shows the flat
 synthesis failing the same comparison in 23 units.
+
+15 Release 1.5: the register port crossing mended
+=================================================
+
+15.1 Change
+-----------
+
+Release 1.5 changes the register port crossing and nothing else. Up to release 1.4 a register
+reset cleared the request to the core and the address, direction and data registers at once.
+A register reset in the 63 cycles after a core reset therefore lost a request that had waited
+through the core reset, and one that came as those cycles ended could make the core sample the
+address and data while they were cleared. The address, direction and data were also loaded at
+every edge, so a request that the host dropped with a register reset just after raising it went
+to the core with the inputs that the host drove after the drop. Release 1.5 loads them only while
+``reg_req`` is high, keeps a request passed to the core, with its address, direction and data,
+until the core has served it, and withdraws it only when the register reset meets a core reset
+(section 6.6). The crossing gains three flip-flops, the two stages that see both reset pins low
+at once and the flag that keeps ``reg_ack`` down for a request left by a register reset, and the
+address, direction and data registers are clocked through a clock gate.
+``eco/reg_cdc.patch`` applies the change to release 1.4's patched RTL, and
+``eco/reg_cdc_bench.patch`` adds the testbench run ``reset_wait``. ``make cdc-sources`` writes
+both into ``build/reg_cdc/src``, which ``design_1100_cdc.json`` names. Ports, registers,
+latencies and every other behaviour are release 1.4's.
+
+15.2 Verification
+-----------------
+
+The run ``reset_wait`` raises a write of THRESHOLD of A during a core reset of 90 cycles and holds
+it. The register reset falls 0.4 ns after ``rst_core_n`` rises and then every half ``clk_reg``
+period up to 90.4 ns, across the 63-cycle wait and three periods past it, for four to six
+``clk_reg`` cycles, and the host drops ``reg_req`` and changes the other port inputs with it. After
+each case every register is read and compared with the bench's model, in which only the write has
+taken effect. Two further cases start the register reset 85 and 45 ns before the core reset ends,
+and there the request must be withdrawn and THRESHOLD keep its reset value. Two more put a core
+reset of five or six core cycles between two ``clk_reg`` edges inside the register reset, where the
+request must be withdrawn too. A last part raises the write and drops it with a register reset 0.5
+to 39.25 ns later, in steps of 1.25 ns, once with the core settled and once in its wait after a
+short core reset, and turns the port to a write of another value to THRESHOLD of A or of B as the
+reset falls. The write may be lost or served, but only as raised, and THRESHOLD of B must keep its
+reset value. On release 1.4's RTL the run fails in 12 of the 19 served cases of the first part
+(those up to 55 ns), with THRESHOLD at 0, and in 17 of the 64 cases of the last part, which write
+the values driven after the drop. On release 1.5's RTL it passes in both builds. The design
+review's section 4 gives the forms of the change that each part was written against. The bench's
+register monitor fails the run if ``reg_ack`` rises without a request.
+
+On release 1.5's RTL the sign-off run of layout c03 caught 30 of 30 mutants and 20 of 20 in the
+control logic, with one further control mutant proved equivalent. The bench runs reach 99.69% of
+the lines (633 of 635) and 95.29% of the branches (243 of 255). The branches that the crossing
+adds to the uncovered ones are the closed arms of the address registers' enable, which their
+clock gate makes unreachable, as for the other registers behind a clock gate of the crossing.
+
+15.3 Layout
+-----------
+
+The layout is built on release 1.4's plan by ``make cdc-eco`` into ``build/flow_1100_cdc``
+(variants ``1100_cdc`` and ``1100_cdc_eco``), with release 1.4's flow settings, spare plan and
+synthesis script, which reads release 1.4's border times. That synthesis leaves every kept unit but
+the crossing byte for byte as release 1.4's netlist has it, and changes one cell of the top level
+(a flip-flop of the core reset synchronizer, from SLVT to LVT) besides the new connections of the
+two reset pins. The crossing grows from 523 to 543 cells (154 added, 134 removed, 142 changed). A
+metal-only ECO on layout s10 was not made, because the crossing's registers of address, direction
+and data need a clock gate, which no spare group holds, and a multiplexer built from spare gates
+for each of their 45 bits would take the AO22 cells of 23 groups. The layout is run c03, whose
+record is in the runs folder with those of c01 and c02, the layouts of the change's earlier forms.
+
+15.4 Result
+-----------
+
+The whole sign-off run of layout c03 passes every check (30 passed, its faults check among them),
+and the figures below come from it, the clock from ``make cdc-clock-report`` and the spare figures
+from ``make cdc-spare-check``. Setup and hold are the worst of both modes at every corner.
+
+=============================== ==================== ==================== ====================
+Figure                          Required             s10 (1.4)            c03 (1.5)
+=============================== ==================== ==================== ====================
+Setup, func, SS                 slack >= 0           +55.6 ps             +29.2 ps
+Hold, FF                        slack >= 0           +4.4 ps              +3.6 ps
+Read and write throughput       70,400 MB/s          70,407 MB/s          70,407 MB/s
+Read, partial-write latency     7, 10 cycles         6, 10                6, 10
+Placed cells, no taps           at most 61,012       60,689               60,927
+Farthest free site to a spare   at most 25 um        24.06 um             22.30 um
+Cell power, TT, workload        at most 27.4 mW      21.28 mW             21.31 mW
+Memory power, TT, workload      recorded             44.48 mW             44.48 mW
+Static drop, VDD, VSS           at most 3%           2.06%, 2.74%         2.06%, 2.74%
+Port registers off the mean     at most 45 ps        23.0 ps              22.7 ps
+Clock slew at registers, TT     at most 60 ps        25.6 ps              24.4 ps
+SLVT share                      at most 28%          8.46%                6.94%
+Starting utilization            48%, within 1%       48.29%               48.30%
+Routed wire                     --                   736,973 um           730,840 um
+=============================== ==================== ==================== ====================
+
+The chains hold 16,502 flip-flops, one more than release 1.4's, and the project's scan shift,
+four-state reset, equivalence, floorplan and SLVT checks pass on the final layout. The layout
+keeps 85 cells under its placed-cell goal, against 323 for s10, and 16 gcell edges stayed over
+their adjusted capacity at global routing, each with free tracks, against 4.
+

@@ -1,17 +1,19 @@
 .. ============================================================================
-.. c01_reg_cdc.rst   release 1.5: layout of the mended register port crossing
+.. c01_reg_cdc.rst   first form of release 1.5's register port crossing
 .. ============================================================================
 
-================================================
-c01: layout of the mended register port crossing
-================================================
+====================================================
+c01: first form of the mended register port crossing
+====================================================
 
 1 Run
 =====
 
-Release 1.4's plan (run s10) on the RTL of ``eco/reg_cdc.patch``, which
-keeps a request passed to the core, with its address, direction and data,
-through a register reset. Built by ``make cdc-eco`` into
+Release 1.4's plan (run s10) on the first form of ``eco/reg_cdc.patch``
+(commit c0da7b5), which keeps a request passed to the core, with its
+address, direction and data, through a register reset, and withdraws it
+when ``rst_core_n``, sampled by a plain two-stage synchronizer in
+``clk_reg``, is low while the synchronized register reset acts. Built by ``make cdc-eco`` into
 ``build/flow_1100_cdc`` with release 1.4's flow settings, spare plan and
 synthesis script, and judged by a whole run of the sign-off command
 (``signoff run signoff/buddleia_ecc_1100_cdc.toml --record``) on the files
@@ -104,3 +106,21 @@ project's fault entry, which puts release 1.4's crossing back into the
 patched sources, made it fail (``signoff run
 signoff/buddleia_ecc_1100_cdc.toml --only faults``, in a run of its own
 after the whole run).
+
+The sign-off DRC check also passed with seeds 1 to 4 on this layout, each
+in a run of its own, with 34,452 to 36,457 markers in 13 to 15 rules that
+stock blocks break too.
+
+4 Superseded
+============
+
+A review of this form against the interface specification, with pin
+sequences in simulation, found three faults of the design (design review,
+section 4, rows C5 to C7): a short core reset at power-up between two
+``clk_reg`` edges left the power-up request with the core, a request that
+the host dropped with a register reset just after its second sample went to
+the core with the inputs driven after the drop, and a meeting of the resets
+came too late at ``clk_reg`` periods above about 30 ns. Layouts c02 and c03
+follow from it, and c01 is no release layout. The rows that its run wrote in
+``signoff.csv`` were replaced by c03's.
+

@@ -38,7 +38,7 @@ the run of ``g04_at_941.rst`` at commit daa32fe. The rows of release 1.4
 of the same commit, ``release_1_4.rst``), and those of
 ``buddleia_ecc-spare``, its layout judged at 941 ps, by the run of
 ``s10_at_941.rst``. The rows of release 1.5 (``buddleia_ecc_1100-cdc``)
-were written by the whole run of c01 on the files of commit c0da7b5.
+were written by the whole run of c03 on the files of commit fdb00db.
 
 Runs r14 to r21 were built with ``make eco`` and judged by the sign-off
 command with ``--only`` on the checks that the run was about (part): slack
@@ -82,9 +82,12 @@ judged by whole runs of the sign-off command, and s10 is the layout of
 release 1.4. Row s10_at_941 is that layout judged at 941 ps by the base
 limits (``s10_at_941.rst``).
 
-Run c01 is release 1.5: release 1.4's plan on the RTL with the register port
-crossing mended, built by ``make cdc-eco`` in its own build folder and judged
-by a whole run of the sign-off command (``c01_reg_cdc.rst``).
+Runs c01 to c03 are release 1.4's plan on the RTL with the register port
+crossing mended, built by ``make cdc-eco`` in their own build folder. Run c01
+is the first form of the change, judged by a whole run of the sign-off
+command, and c02 the second, of which only the project's own checks were
+read. Run c03 is the layout of release 1.5, judged by a whole run of the
+sign-off command.
 
 The table gives the functional mode's setup figures at the slow corner. Hold
 is the functional mode's worst hold slack, at the slow corner up to r05 and
@@ -141,6 +144,8 @@ s09_sixty_groups             sign-off    +71.6   0       +3.3   -- (4)          
 s10_tie_nets_whole           sign-off    +55.6   0       +4.4   0.0964 (4)      0 / 0    10,562    64,363
 s10_at_941                   sign-off    +87.6   0       +4.4   0.0964 (4)      0 / 0    10,562    64,363
 c01_reg_cdc                  sign-off    +32.7   0       +4.5   0.0975 (1)      0 / 0    10,543    64,353
+c02_request_inputs           ECO, GDS    --      --      --     --              --       --        --
+c03_reset_pins_met           sign-off    +29.2   0       +3.6   0.0984 (16)     0 / 0    10,580    64,601
 ===========================  ==========  ======  ======  =====  ==============  =======  ========  ======
 
 2 Synthesis

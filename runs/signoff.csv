@@ -103,21 +103,21 @@ buddleia_ecc_1100-cdc,bench_merge_latency_cycles,10
 buddleia_ecc_1100-cdc,bench_read_latency_cycles,6
 buddleia_ecc_1100-cdc,bench_read_mbps,70407
 buddleia_ecc_1100-cdc,bench_write_mbps,70407
-buddleia_ecc_1100-cdc,cell_area_um2,10543
-buddleia_ecc_1100-cdc,cell_power_mw,21.2775
+buddleia_ecc_1100-cdc,cell_area_um2,10579.7
+buddleia_ecc_1100-cdc,cell_power_mw,21.3134
 buddleia_ecc_1100-cdc,core_area_um2,33537.6
 buddleia_ecc_1100-cdc,die_area_um2,35152.8
-buddleia_ecc_1100-cdc,excepted_endpoints,3550
+buddleia_ecc_1100-cdc,excepted_endpoints,3556
 buddleia_ecc_1100-cdc,exceptions,16
-buddleia_ecc_1100-cdc,hold_slack_ns,0.004483
+buddleia_ecc_1100-cdc,hold_slack_ns,0.003571
 buddleia_ecc_1100-cdc,max_delays_ns,0.909
-buddleia_ecc_1100-cdc,memory_power_mw,44.4828
+buddleia_ecc_1100-cdc,memory_power_mw,44.4768
 buddleia_ecc_1100-cdc,period_ns,0.909
-buddleia_ecc_1100-cdc,power_mw,65.7603
-buddleia_ecc_1100-cdc,setup_slack_ns,0.032674
-buddleia_ecc_1100-cdc,synth_cells,49316
-buddleia_ecc_1100-cdc,timed_endpoints,71376
-buddleia_ecc_1100-cdc,wire_length_um,724303
+buddleia_ecc_1100-cdc,power_mw,65.7902
+buddleia_ecc_1100-cdc,setup_slack_ns,0.029208
+buddleia_ecc_1100-cdc,synth_cells,49319
+buddleia_ecc_1100-cdc,timed_endpoints,71374
+buddleia_ecc_1100-cdc,wire_length_um,730844
 buddleia_ecc_1100-spare,bench_log_race_lines,264
 buddleia_ecc_1100-spare,bench_merge_latency_cycles,10
 buddleia_ecc_1100-spare,bench_read_latency_cycles,6
