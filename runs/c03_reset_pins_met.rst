@@ -104,5 +104,4 @@ checks, every kind within 22.30 um of every free site), scan shift through
 floorplan check, the SLVT share, and ``make cdc-bench-sim``, which runs
 ``reset_wait``, ``resets`` and ``registers`` in the four-state simulator in
 both builds. The sign-off DRC check passed with the run's own draw and with
-seeds 1 and 2, each in a run of its own (36,348 and 35,354 markers in rules
-that stock blocks break too, which the check does not judge).
+seeds 1 to 8, each in a run of its own (``release_1_5.rst``).
